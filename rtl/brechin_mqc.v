@@ -166,6 +166,11 @@ module brechin_mqc (
         end
     endgenerate
 
+    // Scan chains enter partition 0 gated by scan enable, as they leave partition 3. The top's
+    // own segment is stitched in ahead of this gate after placement, so partition 0's scan
+    // inputs stay constant in functional mode whatever that segment holds.
+    wire [3:0] chain_head = {4{scan_en}} & scan_in[3:0];
+
     // partitions, scan chains in order 0 to 3
     mqc_partition u_partition_0 (
         .clk          (clk),
@@ -186,7 +191,7 @@ module brechin_mqc (
         .ck_near_full (ck_near_full[0]),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
-        .scan_in      (scan_in[3:0]),
+        .scan_in      (chain_head),
         .scan_out     (chain_0)
     );
 

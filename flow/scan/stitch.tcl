@@ -163,7 +163,9 @@ foreach inst [$block getInsts] {
 
 # A synchronizer's first stage is followed on its chain by its second stage,
 # which its Q already feeds, so the stage still drives one flip-flop only.
-set synchronizer_first {(^|\.)meta(\\?\[[0-9]+\\?\])?($|\$)}
+# First stages are named meta (sync_2ff) or u_meta (reset_sync, built from
+# kit cells).
+set synchronizer_first {(^|\.)(u_)?meta(\\?\[[0-9]+\\?\])?($|\$)}
 foreach inst $flops {
     if {![regexp $synchronizer_first [$inst getName]]} {
         continue
