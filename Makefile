@@ -157,6 +157,12 @@ $(PART_HANDOFF)/mqc_partition.gds: $(PART)/stamps/views.sha | $(PART)/final.odb 
 views-partition: $(PART_HANDOFF)/mqc_partition.gds
 
 
+# partition: scan shift through its four chains on the final netlist
+.PHONY: scan-sim-partition
+scan-sim-partition: $(PART)/final.gds
+	tclsh scripts/scan_shift_sim.tcl -out $(PART)/scan_shift -top mqc_partition \
+		-netlist $(PART)/final.v -chains $(PART)/scan_chains.txt
+
 # partition: sign-off of the routed layout
 
 signoff-partition: $(PART)/final.gds
@@ -206,7 +212,7 @@ reset-xcheck:
 tm2-spacing: $(OWN_TOP)/final.gds
 	$(or $(KLAYOUT_PYTHON),$(PYTHON_EXE),$(PYTHON)) scripts/tm2_spacing.py $<
 
-utilization: $(OWN_PART)/place_detail.odb $(OWN_TOP)/place_detail.odb
+utilization: $(OWN_PART)/place_detail.odb $(OWN_TOP)/place.odb
 	@mkdir -p $(BUILD)/utilization
 	@status=0; for database in $^; do \
 		log=$(BUILD)/utilization/$$(basename $$(dirname $$database)).log; \

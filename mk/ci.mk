@@ -39,7 +39,7 @@ ci:
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the
 # project's own checks
-SIGNOFF_STEPS := signoff-partition signoff-top flat-timing scan-sim-top reset-xcheck tm2-spacing utilization formal model
+SIGNOFF_STEPS := signoff-partition signoff-top flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing utilization formal model
 
 .PHONY: signoff
 signoff:

@@ -17,6 +17,7 @@ name = "mqc_partition"
 lef = "$views/mqc_partition.lef"
 gds = "$views/mqc_partition.gds"
 lib = { slow = "$views/mqc_partition_slow.lib", typical = "$views/mqc_partition_typ.lib", fast = "$views/mqc_partition_fast.lib" }
+report = "build/mqc_partition/signoff/report.json"
 
 [[mode]]
 name = "func"
@@ -55,6 +56,11 @@ from = ["u_register_port.core_ack"]
 reason = "register port acknowledge, two-flop synchronizer into the register port clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_alive"]
+reason = "core reset status, two-flop synchronizer into the register port clock"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_port.hold_we", "u_register_port.hold_addr", "u_register_port.hold_wdata"]
 reason = "write enable, address and write data are held stable while the request is up, and the core captures them on its synchronized request"
@@ -74,3 +80,8 @@ reason = "scan chains are stitched after synthesis, and scan_out is held at 0 in
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the top's scan segments, open while their clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port takes word addresses, so address bits 1:0 are ignored, and the only writable register (CONTROL) holds bits 1:0, so write data bits 31:2 are unused"

@@ -1,6 +1,6 @@
 source flow/top/load.tcl
 
-read_db $build/route_detail.odb
+read_db $build/eco.odb
 read_views_corners
 set ::clock_tree_built 1
 read_top_sdc

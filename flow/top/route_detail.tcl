@@ -7,7 +7,7 @@ read_top_sdc
 set_top_rc
 set_top_layers
 
-detailed_route -output_drc $build/route_detail.drc.rpt -verbose 1
+detailed_route -output_drc $build/route_detail.drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # The router's own paths break antenna rules that the global route's did not, so diodes are added
 # and their nets routed again, three rounds at most.

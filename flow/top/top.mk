@@ -5,10 +5,10 @@ TOP_JSON := design.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC := flow/sdc/brechin_mqc.func.sdc flow/sdc/brechin_mqc.shift.sdc
 TOP_PERIOD_PS := 8695
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top synth-top abstract-partition floorplan-top pins-top pdn-top place-top cts-top repair-top route-top final-top \
+.PHONY: top synth-top abstract-partition floorplan-top pins-top pdn-top place-top cts-top repair-top route-top eco-top final-top \
 	gds-top scan-sim-top early-top signoff-top clean-top
 
 
@@ -85,7 +85,16 @@ $(eval $(call top_stage,cts,$(TOP)/stamps/place.sha,$(TOP)/place.odb,$(TOP_SDC))
 $(eval $(call top_stage,repair,$(TOP)/stamps/cts.sha,$(TOP)/cts.odb,$(TOP_SDC)))
 $(eval $(call top_stage,route_global,$(TOP)/stamps/repair.sha,$(TOP)/repair.odb,$(TOP_SDC)))
 $(eval $(call top_stage,route_detail,$(TOP)/stamps/route_global.sha,$(TOP)/route_global.odb,$(TOP_SDC)))
-$(eval $(call top_stage,final,$(TOP)/stamps/route_detail.sha,$(TOP)/route_detail.odb,$(TOP_SDC)))
+$(TOP)/stamps/extract.sha: FORCE $(TOP)/stamps/route_detail.sha
+	$(call stamp,flow/top/load.tcl flow/top/extract.tcl $(TOP)/stamps/route_detail.sha,$(TOOL_VERSIONS) $(TOP_THREADS))
+
+$(TOP)/extract_slow.spef $(TOP)/extract_fast.spef &: $(TOP)/stamps/extract.sha | $(TOP)/route_detail.odb
+	rm -f $(TOP)/extract.log
+	$(call timed,$(TOP)/extract.time,$(TOP_OPENROAD) -log $(TOP)/extract.log flow/top/extract.tcl) > /dev/null
+	@cat $(TOP)/extract.time
+
+$(eval $(call top_stage,eco,$(TOP)/stamps/extract.sha,$(TOP)/route_detail.odb $(TOP)/extract_slow.spef,$(TOP_SDC)))
+$(eval $(call top_stage,final,$(TOP)/stamps/eco.sha,$(TOP)/eco.odb,$(TOP_SDC)))
 
 floorplan-top: $(TOP)/floorplan.odb
 pins-top: $(TOP)/pins.odb
@@ -94,6 +103,7 @@ place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 repair-top: $(TOP)/repair.odb
 route-top: $(TOP)/route_detail.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 
 
@@ -116,14 +126,14 @@ gds-top: $(TOP)/final.gds
 top: gds-top
 
 
-# top: scan shift through every chain, partitions included
+# top: scan shift through every chain, partitions included, on both levels' final netlists
 
 PART_NETLIST ?= $(PART)/final.v
 PART_CHAINS ?= $(PART)/scan_chains.txt
 
-scan-sim-top: $(TOP)/place.odb
+scan-sim-top: $(TOP)/final.gds
 	tclsh scripts/scan_shift_sim.tcl -out $(TOP)/scan_shift -top brechin_mqc \
-		-netlist $(TOP)/place.v -chains $(TOP)/scan_chains.txt \
+		-netlist $(TOP)/final.v -chains $(TOP)/scan_chains.txt \
 		-netlist $(PART_NETLIST) -chains $(PART_CHAINS)
 
 
