@@ -166,7 +166,7 @@ scan-sim-partition: $(PART)/final.gds
 # partition: sign-off of the routed layout
 
 signoff-partition: $(PART)/final.gds
-	$(SIGNOFF) run signoff/mqc_partition.toml --out $(PART)/signoff
+	$(SIGNOFF) run signoff/mqc_partition.toml $(SIGNOFF_FLAGS) --out $(PART)/signoff
 
 
 # partition: checks
@@ -195,22 +195,32 @@ include mk/ci.mk
 
 # project's own checks
 
-.PHONY: flat-timing reset-xcheck tm2-spacing utilization
+.PHONY: flat-timing reset-xcheck tm2-spacing utilization antenna-strict
 
 OWN_TOP := $(BUILD)/brechin_mqc
 OWN_PART := $(BUILD)/mqc_partition
 
-# both levels' final netlists linked flat, parasitics extracted from their final databases
-flat-timing: $(OWN_TOP)/final.odb $(OWN_TOP)/final.v $(OWN_PART)/final.odb $(OWN_PART)/final.v
-	tclsh scripts/flat_timing.tcl -extract -out $(BUILD)/flat_timing \
-		-top_netlist $(OWN_TOP)/final.v -top_db $(OWN_TOP)/final.odb \
-		-partition_netlist $(OWN_PART)/final.v -partition_db $(OWN_PART)/final.odb
+# both levels' final netlists linked flat, with the parasitics that each level's sign-off run
+# extracted at its slow and fast corners
+OWN_SLOW := slow_1p08V_125C
+OWN_FAST := fast_1p32V_m40C
+flat-timing:
+	tclsh scripts/flat_timing.tcl -out $(BUILD)/flat_timing \
+		-top_netlist $(OWN_TOP)/signoff/layout/final.v -partition_netlist $(OWN_PART)/signoff/layout/final.v \
+		-top_spef_slow $(OWN_TOP)/signoff/parasitics/$(OWN_SLOW).spef \
+		-top_spef_fast $(OWN_TOP)/signoff/parasitics/$(OWN_FAST).spef \
+		-partition_spef_slow $(OWN_PART)/signoff/parasitics/$(OWN_SLOW).spef \
+		-partition_spef_fast $(OWN_PART)/signoff/parasitics/$(OWN_FAST).spef
 
 reset-xcheck:
 	tclsh scripts/reset_xcheck.tcl -out $(BUILD)/reset_xcheck
 
 tm2-spacing: $(OWN_TOP)/final.gds
 	$(or $(KLAYOUT_PYTHON),$(PYTHON_EXE),$(PYTHON)) scripts/tm2_spacing.py $<
+
+# antenna ratios of the merged top GDS with a diode counted only on its own net
+antenna-strict: $(OWN_TOP)/final.gds
+	$(PYTHON) scripts/antenna_strict.py $< brechin_mqc $(BUILD)/antenna_strict/brechin_mqc --threads 4
 
 utilization: $(OWN_PART)/place_detail.odb $(OWN_TOP)/place.odb
 	@mkdir -p $(BUILD)/utilization

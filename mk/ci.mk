@@ -18,7 +18,7 @@ bench-top:
 bench-partition:
 	$(SIGNOFF) run signoff/mqc_partition.toml --only lock,design --out $(BUILD)/ci/mqc_partition
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model formal bench-top bench-partition ci-partition early-top
 
 # every step runs; the summary line counts them
@@ -39,7 +39,7 @@ ci:
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the
 # project's own checks
-SIGNOFF_STEPS := signoff-partition signoff-top flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing utilization formal model
+SIGNOFF_STEPS := signoff-partition signoff-top flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization formal model
 
 .PHONY: signoff
 signoff:

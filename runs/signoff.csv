@@ -1,4 +1,18 @@
 name,figure,value
+brechin_mqc,bench_pixel_rate,1
+brechin_mqc,cell_area_um2,273423
+brechin_mqc,core_area_um2,5.62508e+06
+brechin_mqc,die_area_um2,5.62655e+06
+brechin_mqc,excepted_endpoints,226
+brechin_mqc,exceptions,14
+brechin_mqc,hold_slack_ns,0.080318
+brechin_mqc,max_delays_ns,68.695
+brechin_mqc,period_ns,8.695
+brechin_mqc,power_mw,85.054
+brechin_mqc,setup_slack_ns,0.411264
+brechin_mqc,synth_cells,8029
+brechin_mqc,timed_endpoints,12021
+brechin_mqc,wire_length_um,1.17971e+06
 mqc_partition,bench_pixel_rate,1
 mqc_partition,cell_area_um2,309076
 mqc_partition,core_area_um2,1.0961e+06

@@ -22,11 +22,189 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The incremental global route starts ahead of every edit. Nets made before it would get no
+# guides unless legalization happened to move one of their cells, and stay unrouted.
+global_route -start_incremental
+
+# cells that keep their master but move or lose loads, to be legalized and routed again
+set moved {}
+
+# new clock cells keep a free site on either side
+set padded {}
+
+proc input_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc place_beside {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# clock buffers over the fanout limit
+# The tree builder left a root buffer of a gated tree with 16 loads. The loads on the far side of
+# the wider spread go to a copy of the buffer placed among them.
+set fanout_limit 8
+set clock_splits 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [input_loads $net]
+    if {[llength $loads] <= $fanout_limit} continue
+    set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
+    set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lsort -integer -index 1 [lmap load $loads {list $load [lindex [$load getAvgXY] $index]}]]
+    set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $pair 0}]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set split_net [odb::dbNet_create $block "[$net getName]_split"]
+    $split_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $split_net
+    set x 0
+    set y 0
+    foreach load $far {
+        lassign [$load getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $load disconnect
+        $load connect $split_net
+    }
+    place_beside $copy [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    lappend padded [$copy getName]
+    lappend moved [$inst getName]
+    incr clock_splits
+    puts "eco: [$inst getName] drove [llength $loads] loads, [llength $far] moved to [$copy getName]"
+}
+
+# lockup latches beside their clock leaf's buffer
+# Stitching put each latch at its chain's tail. A latch far from its clock leaf hangs a long wire
+# on that leaf, whose slew then broke the clock-pin limit. Beside the leaf's buffer, the long
+# wire carries scan data instead, which has half a shift cycle.
+set lockups_moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^scan_lockup_[0-9]+$} [$inst getName]]} continue
+    set leaf_driver ""
+    foreach iterm [[[$inst findITerm GATE_N] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver $iterm
+        }
+    }
+    if {$leaf_driver eq ""} {
+        error "eco: [$inst getName] has no driver on its GATE_N pin"
+    }
+    lassign [$leaf_driver getAvgXY] found x y
+    lassign [[$inst findITerm GATE_N] getAvgXY] found latch_x latch_y
+    if {abs($x - $latch_x) + abs($y - $latch_y) < 100 * [$block getDbUnitsPerMicron]} continue
+    place_beside $inst $x [expr {$y + [[$inst getMaster] getHeight]}]
+    lappend moved [$inst getName]
+    set tie [$block findInst "[$inst getName]_tie"]
+    if {$tie ne "NULL"} {
+        place_beside $tie $x [expr {$y + 2 * [[$inst getMaster] getHeight]}]
+        lappend moved [$tie getName]
+    }
+    incr lockups_moved
+    puts "eco: [$inst getName] moved beside [[$leaf_driver getInst] getName]"
+}
+
+# early clock leaves at the ports
+# The tree clocks a few leaves 0.5 ns ahead of the other port registers, over the port skew
+# limit of 0.5 ns. A leaf whose port registers average more than 0.3 ns before the port
+# registers' mean gets a buffer ahead of its driver.
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {![regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|scan_in.*|test_mode)$} [get_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set data_outputs {}
+foreach port [get_ports -filter "direction == output"] {
+    if {![string match scan_out* [get_name $port]]} {
+        lappend data_outputs $port
+    }
+}
+proc port_register_arrivals {} {
+    global data_inputs data_outputs
+    set names {}
+    foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+    set arrivals {}
+    foreach name [lsort -unique $names] {
+        set cell [get_cells $name]
+        if {![string match sg13g2_sdf* [get_property $cell ref_name]]} continue
+        set clock_pin [get_pins $name/CLK]
+        if {"clk" ni [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} continue
+        dict set arrivals $name [get_property $clock_pin arrival_max_rise]
+    }
+    return $arrivals
+}
+proc report_port_skew {label} {
+    set arrivals [port_register_arrivals]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+    set early [expr {$mean - [tcl::mathfunc::min {*}$values]}]
+    set late [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+    puts [format "eco: %s %d port registers at slow, mean %.3f ns, earliest %.3f before, latest %.3f after" \
+        $label [llength $values] $mean $early $late]
+    return [list $arrivals $mean]
+}
+lassign [report_port_skew "before"] arrivals mean
+array unset leaf_arrivals
+dict for {name arrival} $arrivals {
+    set leaf [sta::sta_to_db_net [get_nets -of_objects [get_pins $name/CLK]]]
+    lappend leaf_arrivals([$leaf getName]) $arrival
+}
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaves_delayed 0
+foreach leaf [lsort [array names leaf_arrivals]] {
+    set values $leaf_arrivals($leaf)
+    set leaf_mean [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+    if {$mean - $leaf_mean <= 0.3} continue
+    set net [$block findNet $leaf]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        error "eco: clock leaf $leaf has no tree buffer as its driver"
+    }
+    set input [$driver findITerm A]
+    set parent [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master "[$driver getName]_delay"]
+    set delayed [odb::dbNet_create $block "[$parent getName]_delay_[incr leaves_delayed]"]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $parent
+    [$delay findITerm X] connect $delayed
+    lassign [$input getAvgXY] found x y
+    place_beside $delay $x [expr {$y + 2 * [$delay_master getHeight]}]
+    lappend padded [$delay getName]
+    puts [format "eco: leaf %s, %d port registers %.3f ns before the mean, delayed by %s" \
+        $leaf [llength $values] [expr {$mean - $leaf_mean}] [$delay getName]]
+}
+puts "eco: $clock_splits clock buffers split, $lockups_moved lockup latches moved, $leaves_delayed clock leaves delayed"
+report_port_skew "after the clock edits"
+
 # Setup is repaired in functional mode, where the shift paths at the core clock's period do not
 # mislead the repair. Hold is repaired with scan enable and test mode free, as after the tree.
 # Pin swaps, clones and removed buffers would leave routed wires on pins that changed net, so the
 # repair only resizes and adds buffers.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -72,13 +250,16 @@ repair_design -slew_margin 25 -cap_margin 20
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && $name ni $moved} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     } else {
         lappend changed $inst
     }
+}
+foreach name $padded {
+    set_placement_padding -instances [get_cells $name] -left 1 -right 1
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -110,6 +291,19 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route -output_drc $build/eco.drc.rpt -verbose 1
 }
 check_antennas -report_file $build/eco.antenna.rpt
+
+# every net with two or more pins has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    puts "eco: [llength $unrouted] nets left without wires: [join $unrouted {, }]"
+    error "eco: [llength $unrouted] nets left without wires: [join $unrouted {, }]"
+}
 
 report_stage eco
 write_db $build/eco.odb

@@ -143,7 +143,7 @@ early-top: $(TOP)/synth.v $(PLACED_VIEWS)/mqc_partition_slow.lib
 	$(SIGNOFF) run signoff/brechin_mqc.toml --early $< -D views=$(PLACED_VIEWS) --out $(BUILD)/signoff-early/brechin_mqc
 
 signoff-top: $(TOP)/final.gds
-	$(SIGNOFF) run signoff/brechin_mqc.toml --out $(TOP)/signoff
+	$(SIGNOFF) run signoff/brechin_mqc.toml $(SIGNOFF_FLAGS) --out $(TOP)/signoff
 
 clean-top:
 	rm -rf $(TOP)/stamps $(TOP)/*.odb $(TOP)/*.log $(TOP)/*.time $(TOP)/*.rpt $(TOP)/synth.* $(TOP)/final.* \
