@@ -62,10 +62,20 @@ files it used.
    * - :doc:`r05_top_route`
      - 1a122ec
      - top
-     - detailed route (running, 7 violations)
+     - detailed route, whole sign-off run failing
      - +0.390 (global route)
      - 0.00
      - +0.100 (fast)
      - --
-     - 7 (router)
+     - 0 (router)
      - --
+   * - :doc:`r06_top_signoff`
+     - 01ebccf
+     - both
+     - GDS, SIGNOFF PASS at both levels
+     - +0.411
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 273,423 (top, after tree and repair)

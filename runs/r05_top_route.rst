@@ -1,5 +1,5 @@
-r05: top clock tree, repair and routing (in progress)
-=====================================================
+r05: top clock tree, repair and routing
+======================================
 
 The top flow at commit abbc7db with the repair stage of commit 1a122ec, four threads, on the
 partition's hand-off views of run r04. Scan chains were stitched after global placement: chains 0
@@ -37,8 +37,7 @@ flip-flops.
    route_global: slow setup WNS 0.390 ns TNS 0.000 ns, hold WNS 0.269 ns TNS 0.000 ns
    route_global: fast setup WNS 2.664 ns TNS 0.000 ns, hold WNS 0.100 ns TNS 0.000 ns
 
-Detailed routing had not converged when this record was written: the router's count fell from
-1,181 in the early iterations to 62 and then 14 and 7, on stubborn tiles. The cause has not been
-read from the marker list yet. Not run: the top's GDS, its whole sign-off run, flat timing, the
-scan shift simulation on the final netlists, the TopMetal2 check on the final GDS and the top's
-IR drop.
+Detailed routing reached 0 markers after 88 minutes, most of them on stubborn tiles with Metal3
+shorts at the mouths of the partitions' pin corridors. The first whole top sign-off run on this
+layout failed equivalence, crossings, slack, electrical and levels; run r06 gives each failure, its
+cause and its fix, on a layout rebuilt from the corrected RTL and stitching.

@@ -9,12 +9,16 @@ line buffer and window broadcast, the chunk merger and output FIFO, and the regi
 design is implemented on IHP SG13G2 at 115 MHz with 18 two-port 512x32 SRAMs. The withdrawn
 two-port 1024x32 appears in no view that the flow reads.
 
-![placed top level](doc/images/brechin_mqc_placed.png)
+![routed top level](doc/images/brechin_mqc_routed.png)
 
 The routed partition: doc/images/mqc_partition_routed.png.
 
-The partition `mqc_partition` is signed off (SIGNOFF PASS, run r04). The top level and so the
-design as a whole are **not signed off**. The RTL is not frozen yet.
+Both levels are signed off: `signoff` gives SIGNOFF PASS for `mqc_partition` (29 checks) and for
+`brechin_mqc` (30 checks), run r06 at commit 01ebccf. The project's own strict antenna check still
+fails inside the partition (see Closed and open).
+
+The RTL is frozen at commit 03617ab. Every later RTL change cites a report, a review finding or a
+failing test.
 
 ## Targets and results
 
@@ -23,38 +27,49 @@ there.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.445 ns signed off; top +0.390 ns at global route after repair | r04, r05 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.106 ns (fast) signed off; top +0.100 ns (fast) at global route | r04, r05 |
+| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.445 ns, top +0.411 ns, flat across both levels +0.200 ns | r04, r06 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.106 ns, top +0.080 ns, flat +0.028 ns (fast) | r04, r06 |
 | pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | bench `test=workload` |
 | state loop | read, update and write-back within 5 cycles | written back 5 edges after capture, proved by sby | `make formal` |
 | partition utilization | 56%, 2:1 outline | 56.5%, 1,491.84 x 745.92 um | r02 |
 | top channels | at most 25 um | 24 um | r03 |
+| placed standard-cell area | outline at 56% of core less SRAM | partition 278,995 um2 (56.5%, 1,495.02 x 747.51 um at 56%); top 214,682 um2 (24.6%: its outline is set by the partitions and SRAMs, 2,919.79 x 1,759.45 um at 56%) | r06, `make utilization` |
 | partition cells | about 13,000 | 13,516 (12,448 without buffers) | r01 |
-| top cells | about 11,000 | 8,026 (7,387 without buffers) | r01 |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.045% on the workload; top not measured | r04 |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top not run on a routed layout yet | r04 |
+| top cells | about 11,000 | 8,029 synthesized, 12,973 placed; 57,131 over all levels | r06 |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.045%, top 0.62% (VSS) on the workload | r04, r06 |
+| power | | 85.05 mW on the workload, the partitions at 18.06 mW each | r06 |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r04, r06 |
 
 ## Closed and open
 
 Closed: the specification and interface document, the reference model with its decoder, the RTL of
-both levels, the self-checking testbench (nine runs, all passing, coverage 98.97% of lines and
-98.86% of branches, mutants 28 of 30 and 18 of 20 on the top), the write-back bound proof, the flow
-of both levels through detailed placement with scan chains, the partition from synthesis to GDS and
-hand-off views with SIGNOFF PASS, and the CI checks.
+both levels (frozen), the self-checking testbench (nine runs, all passing, coverage 98.97% of lines
+and 98.86% of branches, mutants 28 of 30 and 18 of 20 on the top), the write-back bound proof, both
+levels from synthesis to GDS with scan chains, clock trees, ECO and sign-off, the hand-off views of
+the partition (one corner a session), flat timing across the levels, the scan shift simulation on
+both levels' final netlists, the TopMetal2 spacing check and the CI checks. The SDC sets no limit
+on clock-path slew, so no own slew script is needed beside sign-off's clock checks.
 
-Open: the top's detailed routing (7 router violations left in run r05), its GDS and full sign-off, flat timing across the levels, the scan
-shift simulation on the final netlists, the top's static IR drop, and RTL freeze. signoff/pending
-lists each open item with its reason.
+Open, each with its reason in signoff/pending:
+
+| Item | State |
+| --- | --- |
+| strict antennas | `make antenna-strict` fails: eight SRAM address-input gates in the partition at ratios of 222 to 253, from SRAM-internal metal that OpenROAD's antenna check leaves out (run r06) |
+| mutant survivors | within the bars, still without a test that kills them: the chunk packer's `~last_served` held at 1 (free order between masks), a chunk-buffer lane compare (`fill == lane` held at 1), the SRAM wrapper's read enable during a write (`~a_we` held at 1), and a header check bit (`header_colors[0]` held at 0 in `<= 9`, equivalent by inspection, not proved); the bank-1 re-initialization queue lines of `mqc_engine` are not reached from the ports |
+| locked cell counts | the locked limits double the specification's cell estimates |
+| classifier packing | continuous raster packing awaits the classifier owner's confirmation |
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the CI test command: model self-test, formal proof, `signoff run --only lock,design,bench,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
+| `make ci` | the CI test command: model self-test, formal proof, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks |
 | `make model` | reference model self-test |
 | `make formal` | the engine's write-back bound proof and its cover trace |
-| `make place-partition`, `make place-top` | the flow of each level through detailed placement |
-| `make reset-xcheck`, `make utilization`, `make flat-timing`, `make tm2-spacing` | the project's own checks |
+| `make gds-partition`, `make gds-top` | the flow of each level to GDS |
+| `make signoff-partition`, `make signoff-top` | the sign-off command at one level (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make flat-timing`, `make scan-sim-partition`, `make scan-sim-top`, `make reset-xcheck`, `make tm2-spacing`, `make antenna-strict`, `make utilization` | the project's own checks |
 
 Tools needed: Yosys (with read_slang), OpenROAD with OpenSTA, Verilator, Icarus Verilog,
 SymbiYosys, KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
