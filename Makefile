@@ -77,7 +77,7 @@ PART_SCRIPTS := flow/partition/setup.tcl flow/partition/settings.tcl
 
 define part_stage
 $(PART)/stamps/$(1).sha: FORCE $(PART)/stamps/$(2).sha
-	$$(call stamp,$(PART_SCRIPTS) flow/partition/$(1).tcl $(PART_SDC) $(PART)/stamps/$(2).sha,$(TOOL_VERSIONS) $(THREADS))
+	$$(call stamp,$(PART_SCRIPTS) flow/partition/$(1).tcl $(4) $(PART_SDC) $(PART)/stamps/$(2).sha,$(TOOL_VERSIONS) $(THREADS))
 
 $(PART)/$(1).odb: $(PART)/stamps/$(1).sha | $(3)
 	rm -f $(PART)/$(1).log
@@ -93,7 +93,7 @@ $(eval $(call part_stage,place_global,pdn,$(PART)/pdn.odb))
 $(eval $(call part_stage,place_detail,place_global,$(PART)/place_global.odb))
 $(eval $(call part_stage,cts,place_detail,$(PART)/place_detail.odb))
 $(eval $(call part_stage,route_global,cts,$(PART)/cts.odb))
-$(eval $(call part_stage,route_detail,route_global,$(PART)/route_global.odb))
+$(eval $(call part_stage,route_detail,route_global,$(PART)/route_global.odb,flow/partition/antenna_diodes.tcl))
 
 floorplan-partition: $(PART)/floorplan.odb
 pins-partition: $(PART)/pins.odb

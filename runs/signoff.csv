@@ -8,21 +8,21 @@ brechin_mqc,exceptions,14
 brechin_mqc,hold_slack_ns,0.080318
 brechin_mqc,max_delays_ns,68.695
 brechin_mqc,period_ns,8.695
-brechin_mqc,power_mw,85.054
+brechin_mqc,power_mw,85.0404
 brechin_mqc,setup_slack_ns,0.411264
 brechin_mqc,synth_cells,8029
 brechin_mqc,timed_endpoints,12021
 brechin_mqc,wire_length_um,1.17971e+06
 mqc_partition,bench_pixel_rate,1
-mqc_partition,cell_area_um2,309076
+mqc_partition,cell_area_um2,309618
 mqc_partition,core_area_um2,1.0961e+06
 mqc_partition,die_area_um2,1.11279e+06
 mqc_partition,excepted_endpoints,0
 mqc_partition,exceptions,4
-mqc_partition,hold_slack_ns,0.105788
+mqc_partition,hold_slack_ns,0.105212
 mqc_partition,period_ns,8.695
-mqc_partition,power_mw,18.0607
-mqc_partition,setup_slack_ns,0.445111
+mqc_partition,power_mw,18.0573
+mqc_partition,setup_slack_ns,0.492036
 mqc_partition,synth_cells,13512
 mqc_partition,timed_endpoints,10934
-mqc_partition,wire_length_um,763213
+mqc_partition,wire_length_um,763018

@@ -8,6 +8,12 @@ set_dont_use $dont_use_cells
 
 detailed_route -output_drc $build/route_detail.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
+# memory inputs, whose own antenna ratio check_antennas leaves out
+global_route -start_incremental
+source flow/partition/antenna_diodes.tcl
+global_route -end_incremental
+detailed_route -output_drc $build/route_detail.drc.rpt -droute_end_iter $route_iterations -verbose 1
+
 # antennas that the wiring broke, repaired once and routed again
 if {[check_antennas]} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin $antenna_margin
