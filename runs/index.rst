@@ -79,3 +79,13 @@ files it used.
      - 0
      - 0
      - 273,423 (top, after tree and repair)
+   * - :doc:`r07_partition_antennas`
+     - a564c8e
+     - both
+     - GDS, SIGNOFF PASS at both levels, strict antennas clean
+     - +0.492 (partition), +0.411 (top)
+     - 0.00
+     - +0.105, +0.080 (fast)
+     - 0
+     - 0
+     - 309,618 (partition, after tree and repair)

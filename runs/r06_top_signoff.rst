@@ -161,8 +161,7 @@ gives their own internal Metal2 as ANTENNAMAXAREACAR (44 to 73), which OpenROAD'
 leaves out, so its ratios stop at 181 and no diode was added. Sign-off's antenna check and the
 kit's deck pass them. A diode beside each SRAM input whose net is longer than the ratio left over
 allows cleared all of them on a copy of the routed partition (99 diodes, 0 router markers, setup
-and hold unchanged), and broke the fanout limit on one net that already had 8 loads. It is not in
-the flow yet, because it changes the partition's layout and so both levels' sign-off.
+and hold unchanged), and broke the fanout limit on one net that already had 8 loads. Run r07 puts it in the flow.
 
 On the top's GDS, with the partitions inside, ``make antenna-strict`` took 24 minutes and failed on
 the same eight partition gates. The top's own cells have one gate at 201.4, within the 220 that
