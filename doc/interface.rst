@@ -249,6 +249,16 @@ The chunks of one mask leave in stream order, and every chunk of mask ``m`` of r
 leaves before any chunk of mask ``m`` of region ``r + 1``. Chunks of different masks can interleave
 in any order, across regions too. A chunk's words are never interleaved with another chunk's.
 
+Two rules bound how long a complete chunk can wait. Partition ``p`` codes masks ``2p + 1`` and
+``2p + 2``. When both of its masks hold a complete chunk as the partition starts its next chunk, the
+mask that did not send the partition's previous chunk goes first, so a complete chunk never waits
+behind more than one chunk of the other mask of its partition. The partitions are served in
+rotation, one whole chunk a turn, and a partition with no complete chunk is passed over. A
+consequence can be seen at the port: when the output has been held back long enough that both
+masks of a partition hold at least two complete chunks each, that partition's chunks leave
+alternately between its two masks until one of them has none left. Beyond these rules the order
+between masks is free.
+
 Throughput
 ~~~~~~~~~~
 
