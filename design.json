@@ -57,6 +57,7 @@
     "top": "brechin_mqc_tb",
     "files": [
       "tb/mqc_reference_pkg.sv",
+      "tb/mqc_probes.sv",
       "tb/brechin_mqc_tb.sv"
     ],
     "inc": [],
@@ -71,7 +72,8 @@
       "+test=epoch",
       "+test=errors",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=order"
     ]
   },
   "spec": "doc/specification.rst",

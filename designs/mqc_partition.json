@@ -45,6 +45,7 @@
       "rtl/mqc_register_port.v",
       "rtl/brechin_mqc.v",
       "tb/mqc_reference_pkg.sv",
+      "tb/mqc_probes.sv",
       "tb/brechin_mqc_tb.sv"
     ],
     "inc": [],
@@ -60,7 +61,8 @@
       "+test=epoch",
       "+test=errors",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,7 @@ bench-partition:
 	$(SIGNOFF) run signoff/mqc_partition.toml --only lock,design --out $(BUILD)/ci/mqc_partition
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model formal bench-top bench-partition ci-partition early-top
+CI_STEPS := model formal state-loop bench-top bench-partition ci-partition early-top
 
 # every step runs; the summary line counts them
 define run_steps
@@ -39,7 +39,7 @@ ci:
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the
 # project's own checks
-SIGNOFF_STEPS := signoff-partition signoff-top flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization formal model
+SIGNOFF_STEPS := signoff-partition signoff-top state-loop flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization formal model
 
 .PHONY: signoff
 signoff:
