@@ -95,7 +95,13 @@ module mqc_engine (
         end
     endgenerate
 
-    assign pending_next = pixel_start ? {pending_kept[7:0], 4'hf & ~({3'd0, hit_new} << pending_select)} : pending_kept;
+    // Bank 1's even address of the last region, and both of its addresses from two regions back,
+    // are always re-initialized before the next region starts, because a region's first pixel
+    // never writes bank 1 and region ends are at least four cycles apart. Their pending bits
+    // (6, 10 and 11) are never set, so they are held at 0 and have no branch below.
+    localparam [11:0] PENDING_USED = 12'b0011_1011_1111;
+
+    assign pending_next = PENDING_USED & (pixel_start ? {pending_kept[7:0], 4'hf & ~({3'd0, hit_new} << pending_select)} : pending_kept);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -468,16 +474,7 @@ module mqc_engine (
     always @* begin
         reinit_choice1 = 6'd0;
         reinit_address1 = 9'd0;
-        if (reinit_pending[10]) begin
-            reinit_choice1 = 6'b010000;
-            reinit_address1 = {pair2, 1'b0};
-        end else if (reinit_pending[11]) begin
-            reinit_choice1 = 6'b100000;
-            reinit_address1 = {pair2, 1'b1};
-        end else if (reinit_pending[6]) begin
-            reinit_choice1 = 6'b000100;
-            reinit_address1 = {pair1, 1'b0};
-        end else if (reinit_pending[7]) begin
+        if (reinit_pending[7]) begin
             reinit_choice1 = 6'b001000;
             reinit_address1 = {pair1, 1'b1};
         end else if (reinit_pending[2]) begin
