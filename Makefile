@@ -143,7 +143,7 @@ gds-partition: $(PART)/final.gds
 PART_HANDOFF := $(PART)/views
 
 $(PART)/stamps/views.sha: FORCE $(PART)/stamps/finish.sha $(PART)/stamps/gds.sha
-	$(call stamp,$(PART_SCRIPTS) flow/partition/views.tcl $(PART_SDC) $(PART)/stamps/finish.sha $(PART)/stamps/gds.sha,$(TOOL_VERSIONS))
+	$(call stamp,$(PART_SCRIPTS) flow/partition/views.tcl flow/partition/model_derates.tcl $(PART_SDC) $(PART)/stamps/finish.sha $(PART)/stamps/gds.sha,$(TOOL_VERSIONS))
 
 $(PART_HANDOFF)/mqc_partition.gds: $(PART)/stamps/views.sha | $(PART)/final.odb $(PART)/final.gds
 	mkdir -p $(PART_HANDOFF)
@@ -191,6 +191,8 @@ clean-partition:
 
 -include flow/top/top.mk
 include mk/ci.mk
+include mk/bench.mk
+include mk/counts.mk
 
 
 # project's own checks

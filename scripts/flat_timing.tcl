@@ -171,11 +171,13 @@ while {[llength $arguments]} {
 }
 file mkdir $out
 
-# kit views, read in place
+# Kit views, read in place. The standard cells come from the flow platform's Liberty, the
+# revision that sign-off reads, so that both timers see the same cells.
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set liberty(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set liberty(slow) [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-set liberty(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+set liberty(fast) [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set sdc(func) flow/sdc/brechin_mqc.func.sdc
