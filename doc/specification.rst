@@ -482,6 +482,16 @@ west end of the spine, the register block in the middle, and the merger and outp
 east end. The register port's pins are on the south edge in three groups, each below a vertical
 channel, and each 24 um channel has 50 Metal2 and 50 Metal4 tracks for its 27 wires.
 
+The spine's height is set by the two top SRAMs along its upper edge. Each SRAM is 219.77 um tall
+and blocks Metal1 to Metal4, so the nets that pass it cross below it on Metal3. Run r06 had 121 nets
+crossing under the line-buffer SRAM and 84 under the FIFO's. At one Metal3 track of 0.42 um each,
+with 70% of the tracks left after the global-route adjustment, they need a band of 73 um below the
+5 um halo. Metal5 over the SRAMs, cut by their supply straps every 20 um, is kept in reserve. The
+spine thus needs 297.4 um, which rounds up to 79 rows of 3.78 um, and 301.14 um with a 1 um gap on
+each side. The top's 197,000 um2 of synthesized cells do not set it, since the bands below the SRAMs
+were filled to 27% and 30% in run r06. The top floorplan script computes the height from the same
+quantities.
+
 Power
 -----
 
@@ -492,3 +502,36 @@ partitions' TopMetal1 pins by vias. TopMetal2 carries only power. Its straps are
 VDD and VSS 5 um apart in pairs on a 100 um pitch, which keeps the 5 um spacing that the kit
 requires between lines wider than 5 um that run side by side for over 50 um. The static IR-drop
 limit of 3% per rail is shared as 1.5% inside a partition and 1.5% at the top.
+
+Verification
+------------
+
+The top-level testbench drives the ports of ``brechin_mqc`` and checks every chunk against its own
+model of the interface document. The sign-off command runs it on the RTL and on the netlists, and
+there it may not reach inside the design. The state loop is internal, so its figure comes from a
+separate build of the same testbench, ``make state-loop``.
+
+State loop
+~~~~~~~~~~
+
+``make state-loop`` builds the testbench with Verilator, adds a bind file that attaches probes to
+the window inputs of every partition and to port B of every state bank, and runs the sustained
+workload (``+test=workload +state_loop``) at 8.695 ns. For each engine the monitor replays the
+windows captured at the partition port through a model of the probability states and A, and
+matches every port-B write of a changed state to the window that changed it, by bank, address,
+state index and MPS. A write that no window of the last 12 edges explains, a changed state that is
+not written within 12 edges and a Qe that does not belong to the written index all fail the run.
+Writes of index 0 are not matched, because the clear, the re-initializations and the first use of
+a due address write the initial state, and no transition leads to index 0.
+
+The figure ``state_loop_cycles`` is the largest number of edges from a window's capture to the
+write of its state. The target passes when the run ends with BENCH PASS and the figure is 5 or
+less. On the RTL the run gave 5 over 451,156 windows. ``make state-loop-netlist`` runs the same on
+the top's synthesized netlist with the partitions as RTL, with cell models read from the kit's
+Liberty, and also gave 5.
+
+``make state-loop-late`` applies a patch from the test cases that delays port B of every state
+bank by one edge to a copy of the RTL, and passes only when the same run fails in the monitor. It
+reported the first write-back of the run 6 edges after its window::
+
+   BENCH FAIL: 2628.192 ns, cycle 302: state loop: partition 0 engine 0 bank 0 address 0 written back 6 edges after its window was captured, limit 5

@@ -120,9 +120,12 @@ foreach inst [$block getInsts] {
 # The tree clocks a few leaves 0.5 ns ahead of the other port registers, over the port skew
 # limit of 0.5 ns. A leaf whose port registers average more than 0.3 ns before the port
 # registers' mean gets a buffer ahead of its driver.
+# The port registers are the flip-flops on the timed port paths of the functional mode, the set
+# that sign-off counts. The scan inputs are among them, since sign-off times scan_in in that
+# mode as well, while the clock gates on port paths are left out, as sign-off leaves them.
 set data_inputs {}
 foreach port [get_ports -filter "direction == input"] {
-    if {![regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|scan_in.*|test_mode)$} [get_name $port]]} {
+    if {![regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|test_mode)$} [get_name $port]]} {
         lappend data_inputs $port
     }
 }

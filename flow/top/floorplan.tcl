@@ -50,9 +50,19 @@ set track_x 0.48
 set track_y 0.42
 set row_height 3.78
 
-# A 1 um gap on each side of the spine keeps the cell rails off the partition edges.
+# Spine height. Both top SRAMs sit along the spine's upper edge, and below each one a band
+# carries the nets that pass it, on Metal3 since the SRAM blocks Metal1 to Metal4. Run r06 had
+# 121 nets crossing under the line-buffer SRAM (84 under the FIFO's), which at one Metal3 track
+# each, less the global-route adjustment, need a band of 73 um. Metal5 over the SRAMs, cut by
+# their supply straps, stays in reserve. The spine's cells fill less than a third of the bands,
+# so the cell area sets no more. A 1 um gap on each side keeps the rails off the partition edges.
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set sram_halo 5.0
+set crossing_nets 121
+set crossing_band [expr {$crossing_nets * $track_y / (1.0 - [dict get $layer_adjustment Metal3])}]
 set spine_margin 1.0
-set spine_rows [expr {round((300.0 - 2 * $spine_margin) / $row_height)}]
+set spine_rows [expr {int(ceil(($sram_height + $sram_halo + $crossing_band) / $row_height))}]
 
 # columns on the upright track grid, so that every partition keeps its pins on track
 set column_x [list [snap_up $channel $track_x]]
@@ -126,7 +136,6 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 set site_width [$site getWidth]
-set sram_halo 5.0
 set blocked {}
 foreach inst $srams {
     set box [$inst getBBox]
