@@ -193,6 +193,7 @@ clean-partition:
 include mk/ci.mk
 include mk/bench.mk
 include mk/counts.mk
+include mk/handoff.mk
 
 
 # project's own checks
