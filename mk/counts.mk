@@ -27,3 +27,14 @@ cell-counts:
 			$(COUNTS)/levels.csv >> $(COUNTS)/levels.csv; \
 	done; \
 	column -s, -t $(COUNTS)/levels.csv
+
+# clock insertion delay and skew at the top's port registers on the final layout, each corner
+.PHONY: port-clock
+port-clock:
+	@mkdir -p $(BUILD)/port_clock
+	@status=0; for corner in slow typ fast; do \
+		PORT_CLOCK_CORNER=$$corner PORT_CLOCK_OUT=$(BUILD)/port_clock/$$corner.txt \
+			sta -no_init -threads 1 -exit scripts/port_clock.tcl > $(BUILD)/port_clock/$$corner.log 2>&1 \
+			|| { tail -3 $(BUILD)/port_clock/$$corner.log; status=1; }; \
+		cat $(BUILD)/port_clock/$$corner.txt 2>/dev/null || status=1; \
+	done; exit $$status
