@@ -4,7 +4,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := mqc_partition brechin_mqc
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_EXTRACTED := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SCRIPTS := flow/top/load.tcl flow/handoff/abstract.tcl flow/handoff/liberty.tcl flow/handoff/sdc.tcl \
+HANDOFF_SCRIPTS := flow/top/load.tcl flow/handoff/abstract.tcl flow/handoff/liberty.tcl flow/handoff/model_checks.tcl flow/handoff/sdc.tcl \
 	scripts/release_views.tcl
 HANDOFF_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 

@@ -55,8 +55,12 @@ proc read_lists {lef_list lib_list} {
     foreach lef [list_file $lef_list] {
         read_lef $lef
     }
+    # standard cells from the flow platform's Liberty, the revision that sign-off reads
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     foreach lib [list_file $lib_list] {
-        read_liberty $lib
+        if {![string match *sg13g2_stdcell_* [file tail $lib]]} {
+            read_liberty $lib
+        }
     }
 }
 
@@ -208,7 +212,11 @@ set files [dict create \
     top_lef $handoff/brechin_mqc/brechin_mqc.lef model $handoff/brechin_mqc/brechin_mqc_slow.lib \
     netlist $netlist spef $handoff/brechin_mqc/brechin_mqc_slow_1p08V_125C.spef \
     partition_lef $handoff/mqc_partition/mqc_partition.lef partition_lib $handoff/mqc_partition/mqc_partition_slow.lib \
-    signoff $signoff/sta.tsv]
+    signoff $signoff/sta.tsv model_sdc flow/sdc/brechin_mqc.func.sdc]
+
+# Both sessions read the project's own constraints, as sign-off does, so that the budgets count
+# from the same mean clock arrival. The hand-off SDC writes that reference as a register pin,
+# which a timing model does not have.
 set missing {}
 dict for {key path} $files {
     if {![file isfile $path]} {
@@ -222,7 +230,7 @@ if {[llength $missing]} {
 # both sessions side by side, two threads each, under a time limit
 set script [file normalize [info script]]
 set common [list READBACK_LEF_LIST [dict get $files lef_list] READBACK_LIB_LIST [dict get $files lib_list] \
-                READBACK_SDC [dict get $files sdc] READBACK_OUT $out]
+                READBACK_SDC [dict get $files model_sdc] READBACK_OUT $out]
 set sessions [list \
     netlist [list READBACK_NETLIST [dict get $files netlist] READBACK_SPEF [dict get $files spef] \
                   READBACK_PARTITION_LEF [dict get $files partition_lef] READBACK_PARTITION_LIB [dict get $files partition_lib]] \

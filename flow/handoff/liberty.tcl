@@ -30,13 +30,14 @@ if {$level eq "brechin_mqc"} {
 }
 
 # The model is written from the functional constraints less the driving cells, because
-# write_timing_model counts the clock port's driver into every arc, and less the case analysis,
-# so that the scan arcs stay in the model for the shift mode.
+# write_timing_model counts the clock port's driver into every arc, less the case analysis, so
+# that the scan arcs stay in the model for the shift mode, and less the port delays, which the
+# checks below set again from an ideal clock edge.
 set sdc $work/model_$corner.sdc
 set input [open flow/sdc/$level.func.sdc]
 set output [open $sdc w]
 foreach line [split [read $input] "\n"] {
-    if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+    if {![regexp {^\s*(set_driving_cell|set_case_analysis|set_input_delay|set_output_delay)\M} $line]} {
         puts $output $line
     }
 }
@@ -73,7 +74,7 @@ if {[llength $unannotated]} {
 }
 report_clock_latency
 
-# The timer writes the arcs without the constraints' OCV derates, so a model's setup and hold
-# checks at its inputs read about 5% of the inner path better than the netlist does.
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+set model $out/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
+source flow/handoff/model_checks.tcl
 puts "liberty: $level $corner written from $spef"
