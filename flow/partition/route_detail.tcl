@@ -14,8 +14,9 @@ source flow/partition/antenna_diodes.tcl
 global_route -end_incremental
 detailed_route -output_drc $build/route_detail.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-# antennas that the wiring broke, repaired once and routed again
-if {[check_antennas]} {
+# Antennas that the wiring broke are repaired and routed again, for up to three rounds, since a
+# round's rerouting can leave a new long wire on a port net.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin $antenna_margin
     detailed_route -output_drc $build/route_detail.drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
