@@ -194,6 +194,7 @@ include mk/ci.mk
 include mk/bench.mk
 include mk/counts.mk
 include mk/handoff.mk
+include mk/formal_extra.mk
 
 
 # project's own checks
