@@ -383,8 +383,8 @@ become due. A due address is settled by whichever comes first:
 A use is recorded one edge before that window's read, so a re-initialization never overwrites a
 word that the region has used. Up to three regions' pairs can be pending in bank 0. The engine
 raises ``hold`` when a region starts while the previous region's pair is still due, and the bubbles
-that follow settle it. Bank 1 never has more than the odd address of the previous region pending,
-because a region's first five pixels never use bank 1 (context bit 9 is the pixel at ``x - 1`` two
+that follow settle it. In bank 1, of the earlier regions' pairs only the previous region's odd
+address can still be pending, because a region's first five pixels never use bank 1 (context bit 9 is the pixel at ``x - 1`` two
 rows up, outside the region) and region ends are at least four cycles apart, so its port B is free
 in the cycle after each region start. The engine keeps no pending bits for the other bank-1 cases.
 ``make formal`` proves this on the engine as it was before those bits were removed, under the
