@@ -45,7 +45,9 @@ module mqc_engine_bound (
         assume (fixed_color >= 4'd1 && fixed_color <= 4'd8);
     end
 
-    // flow control: up to four valid windows after hold rises, and region ends four cycles apart
+    // Flow control, and region ends four cycles apart. The top turns a window into a bubble when
+    // the engine's hold was high three cycles before it reaches the engine; one more window after
+    // hold rises is allowed too, so the proof covers a latency of three or four cycles.
     reg [4:0] hold_history;
     reg [2:0] since_end;
 
@@ -64,7 +66,7 @@ module mqc_engine_bound (
     end
 
     always @* begin
-        assume (!win_valid || !hold_history[4]);
+        assume (!win_valid || !(hold_history[3] && hold_history[4]));
         assume (!(win_valid & win_eor) || since_end == 3'd4);
     end
 

@@ -8,7 +8,7 @@ MUTATE := tclsh formal/mutate.tcl
 # history: the proof shows that those bits were never set.
 REINIT_ENGINE := 812f67a^:rtl/mqc_engine.v
 
-.PHONY: formal-extra formal-reinit formal-mutant-input-stage
+.PHONY: formal-extra formal-reinit formal-mutant-input-stage formal-mutant-chunk-buffer
 
 formal-extra: formal-reinit formal-mutant-input-stage
 
@@ -35,3 +35,26 @@ formal-mutant-input-stage:
 		"(header_colors <= 4'd9)" "(header_colors <= 4'd8)"
 	! eqy -j 4 -f -d $(MUTANTS)/input_stage/bad formal/mqc_input_stage_mutant.eqy > $(MUTANTS)/input_stage/bad.log 2>&1
 	grep -q "Failed to prove equivalence of partition mqc_input_stage.colors_ok" $(MUTANTS)/input_stage/bad.log
+
+# fill == lane stuck at 1 for word 13 lane 3, then for word 0 lane 0, which must fail. The miter's
+# induction step has not closed (stopped after 31 minutes), so the proof is undecided and neither
+# make formal nor CI runs it.
+CHUNK_MUTANT := $(MUTANTS)/chunk_buffer
+FIRST_HERE := wire       first_here = any_byte & (fill == lane) & (write_pointer == entry);
+
+define chunk_copies
+	$(MUTATE) rtl/mqc_chunk_packer.v $(CHUNK_MUTANT)/packer.v "module mqc_chunk_packer #(" "module mqc_chunk_packer_mutant #("
+	$(MUTATE) $(CHUNK_MUTANT)/packer.v $(CHUNK_MUTANT)/mqc_chunk_packer_mutant.v "mqc_chunk_buffer u_buffer (" "mqc_chunk_buffer_mutant u_buffer ("
+	$(MUTATE) rtl/mqc_chunk_buffer.v $(CHUNK_MUTANT)/buffer.v "module mqc_chunk_buffer (" "module mqc_chunk_buffer_mutant ("
+	$(MUTATE) $(CHUNK_MUTANT)/buffer.v $(CHUNK_MUTANT)/mqc_chunk_buffer_mutant.v "$(FIRST_HERE)" \
+		"wire       first_here = any_byte & (((entry == $(1)) & (lane == $(2))) | (fill == lane)) & (write_pointer == entry);"
+endef
+
+formal-mutant-chunk-buffer:
+	rm -rf $(CHUNK_MUTANT)
+	mkdir -p $(CHUNK_MUTANT)
+	$(call chunk_copies,13,3)
+	cd formal && sby -f -d ../$(CHUNK_MUTANT)/accounting mqc_chunk_packer_miter.sby accounting
+	cd formal && sby -f -d ../$(CHUNK_MUTANT)/prove mqc_chunk_packer_miter.sby prove
+	$(call chunk_copies,0,0)
+	cd formal && sby -f -d ../$(CHUNK_MUTANT)/bad mqc_chunk_packer_miter.sby bad
