@@ -40,8 +40,12 @@ ci:
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the
 # project's own checks
-SIGNOFF_STEPS := signoff-partition signoff-top state-loop flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization formal model
+SIGNOFF_STEPS := signoff-partition-beside-top signoff-top state-loop flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization formal model
 
-.PHONY: signoff
+# The partition's sign-off runs beside the top's flow, which needs only the partition's views.
+.PHONY: signoff signoff-partition-beside-top
+signoff-partition-beside-top:
+	$(MAKE) --no-print-directory -k -j2 signoff-partition gds-top
+
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

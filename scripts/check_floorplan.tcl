@@ -299,6 +299,8 @@ if {$scan_chains == 0} {
     proc next_link {net} {
         set frontier [list $net]
         set seen {}
+        set flops {}
+        set ports {}
         while {[llength $frontier]} {
             set net [lindex $frontier 0]
             set frontier [lrange $frontier 1 end]
@@ -308,18 +310,14 @@ if {$scan_chains == 0} {
             lappend seen $net
             foreach bterm [$net getBTerms] {
                 if {[$bterm getIoType] eq "OUTPUT"} {
-                    return [list port [$bterm getName]]
+                    lappend ports [$bterm getName]
                 }
             }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SCD"} {
-                    return [list flop $inst]
-                }
-            }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dllrq|and2)_} [[$inst getMaster] getName]]} {
+                    lappend flops $inst
+                } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dllrq|and2)_} [[$inst getMaster] getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend frontier [$output getNet]
@@ -327,6 +325,18 @@ if {$scan_chains == 0} {
                     }
                 }
             }
+        }
+        # a port register's output can feed its own port as well as the next scan input or the
+        # chain's scan output
+        if {[llength $flops]} {
+            return [list flop [lindex $flops 0]]
+        }
+        set scan_ports [lsearch -all -inline -glob $ports {scan_out*}]
+        if {[llength $scan_ports]} {
+            return [list port [lindex $scan_ports 0]]
+        }
+        if {[llength $ports]} {
+            return [list port [lindex $ports 0]]
         }
         return {}
     }

@@ -69,6 +69,15 @@ set die_height [expr {max($die_height, $min_height, $min_width / $a)}]
 
 # the die snaps to 1.68 um in y and 3.36 um in x, so a mirrored copy keeps the top's track grid
 set die_height [expr {ceil($die_height / 1.68 - 1e-6) * 1.68}]
+
+# The outline was fixed at RTL freeze at 1,491.84 x 745.92 um, which the top's floorplan and the
+# die-area limit take as given. The derivation above only checks that the cells still fit it.
+set frozen_height 745.92
+if {$die_height > $frozen_height + 1e-6} {
+    error [format "floorplan: the cells need a die %.2f um tall, over the frozen %.2f um" $die_height $frozen_height]
+}
+puts [format "floorplan: %.2f um tall at the target utilization, frozen outline %.2f um" $die_height $frozen_height]
+set die_height $frozen_height
 set die_width [expr {$a * $die_height}]
 set row_height 3.78
 set site_width 0.48
