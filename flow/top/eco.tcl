@@ -243,6 +243,41 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_
     puts "eco: buffer for [join [lmap pin $pins {get_full_name $pin}] {, }]"
 }
 
+# An SRAM output whose load lies far from its pin gets a buffer beside the pin. The outputs may
+# drive 64 fF at slow, and a line-buffer read-data net 232 um long reached 67.6 fF once extracted,
+# while the placement estimate that the repair below reads had it under the limit.
+set sram_reach 150.0
+set sram_output_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set farthest 0.0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            lassign [$load getAvgXY] found load_x load_y
+            set farthest [expr {max($farthest, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+        }
+        if {$farthest <= $sram_reach} continue
+        set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+        set buffer [odb::dbInst_create $block $buffer_master "sram_output_buffer_[incr sram_output_buffers]"]
+        set driven [odb::dbNet_create $block "sram_output_net_$sram_output_buffers"]
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            $load disconnect
+            $load connect $driven
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $driven
+        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - 2 * [$buffer_master getHeight]}]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: output buffer for %s/%s, load %.0f um away" [$inst getName] [[$iterm getMTerm] getName] $farthest]
+    }
+}
+
 # The electrical repair reads no extracted parasitics, only estimates, so it runs on the placement
 # estimate with a margin that covers the slow corner's spread. An SRAM enable 0.05 ns over its
 # 0.6 ns limit at slow was left by the repair before routing.
