@@ -1,82 +1,178 @@
 Integration notes
 =================
 
-``brechin_mqc`` is delivered as a hard macro with its GDS, abstract LEF, Liberty timing models for
-the slow, typical and fast corners, the gate-level netlist, the SPEF of its routed layout and the
-SDC of each mode. This document lists what the chip level must provide.
+``brechin_mqc`` is delivered as a hard macro for the chip level, and ``mqc_partition`` with it for
+reuse and debug. ``make handoff`` writes both levels' views from the signed-off databases into
+``build/handoff/NAME/``, with a manifest that gives each file's view, corner or mode, SHA-256 and
+the commit that it came from. ``make handoff-readback`` reads the top's views back in a fresh
+OpenROAD session.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - layout
+     - ``NAME.gds``
+     - the level's final GDS, the partition's cells and the kit's SRAMs included
+   * - abstract
+     - ``NAME.lef``
+     - every used layer blocked; pins on their layers and edges; the top's TopMetal2 straps as
+       ``VDD`` and ``VSS`` pins; the partition's with ``SYMMETRY X Y`` for the mirrored row
+   * - timing models
+     - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - each written in a session with only its own corner loaded, on the standard-cell Liberty
+       revision that sign-off reads (0.1.3); input checks carry the 5% OCV of the paths inside
+   * - netlist
+     - ``NAME.v``
+     - the final netlist without fill cells
+   * - parasitics
+     - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``, ``NAME_fast_1p32V_m40C.spef``
+     - sign-off's extraction, capacitance 1.12 and 0.88 times nominal at slow and fast
+   * - constraints
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - resolved by OpenSTA's ``write_sdc``, so the budgets' reference appears as the port register
+       nearest the mean clock arrival (``-reference_pin``)
+
+The partition's timing models are the ones that the top was built and signed off with. Their input
+pins carry ``max_transition`` 0.3 ns, the slew at which the checks were characterized, and the top's
+repair holds every partition input below it. The models of both levels write their checks from an
+ideal clock edge, shifted by the cost of the OCV derates and, for the partition, of the clock pin's
+slew from the top's tree (0.18, 0.12 and 0.09 ns at slow, typical and fast).
+
+Every hand-off view is checked by ``scripts/release_views.tcl`` for the withdrawn two-port 1024x32
+SRAM, and ``make handoff`` fails on a view that names it.
+
+Pins and budgets
+----------------
+
+The budgets are the specification's, counted from the mean clock arrival at the port registers,
+with inputs driven by ``sg13g2_buf_4``. In ``shift`` mode every port is held to 10 ns against the
+40 ns shift clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Budget outside the block (``func``)
+     - Load
+   * - west
+     - ``clk``, ``rst_n``, ``pix_valid``, ``pix_ready``, ``pix_data[47:0]``, ``scan_en``,
+       ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - Metal3, Metal5
+     - 3.5 ns for the pixel input and the scan pins, to the classifier beside the block
+     - 10 fF
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_data[31:0]``
+     - Metal3, Metal5
+     - 4.35 ns, to the packetizer across the die
+     - 20 fF
+   * - south, three groups below the western, middle and eastern channels
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - Metal2, Metal4
+     - 9.0 ns each way, on ``reg_clk``
+     - 20 fF
+
+``out_ready`` reaches the output register's enable and ``out_valid`` inside the same cycle, so it
+must arrive within its budget like any other input. The edge pins lie within the spine's height,
+which the SRAMs at both ends of the spine leave clear below them.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Requirement
+     - Frequency
+     - Insertion delay at the port registers (slow, typical, fast)
+     - Skew over the port registers (slow, typical, fast)
    * - ``clk``
-     - 115 MHz in functional mode, 25 MHz in scan shift
+     - 115 MHz in ``func``, 25 MHz in ``shift``
+     - 2.97, 1.87, 1.27 ns (mean)
+     - 0.70, 0.44, 0.28 ns
    * - ``reg_clk``
-     - 50 MHz, asynchronous to ``clk``, 25 MHz in scan shift
-   * - ``rst_n``, ``reg_rst_n``
-     - active low, asserted asynchronously, each held for at least 100 ns; either may be applied
-       alone
+     - 50 MHz, asynchronous to ``clk``; 25 MHz in ``shift``
+     - 1.66, 1.06, 0.71 ns (mean)
+     - 0.058, 0.036, 0.023 ns
 
-The block re-times both resets internally. No relation between the two clocks is assumed.
+The figures are measured on the final layout with sign-off's parasitics by ``make port-clock``
+(``scripts/port_clock.tcl``), over the flip-flops on the timed port paths of ``func`` mode,
+in run r09. The chip's clock tree must deliver both clocks to the pins with these insertion
+delays in mind, since the budgets count from the mean arrival at the port registers.
 
-Interface timing
-----------------
+Resets
+------
 
-The specification's port budgets count from the mean clock arrival at the port registers, with
-inputs driven by ``sg13g2_buf_4``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge of the block
-     - Budget outside the block (func)
-     - Load
-   * - pixel input (``pix_*``)
-     - west
-     - 3.5 ns, to the classifier next to the block
-     - 10 fF
-   * - coded output (``out_*``)
-     - east
-     - 4.35 ns, to the packetizer across the die
-     - 20 fF
-   * - register port (``reg_*``), on ``reg_clk``
-     - south, three groups
-     - 9.0 ns each way
-     - 20 fF
-   * - scan and test (``scan_*``, ``test_mode``)
-     - west
-     - 10 ns in shift mode
-     - 10 fF
-
-``out_ready`` reaches the output register's enable and ``out_valid`` inside the same cycle, so it
-must arrive within its budget like any other input.
+``rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously, and each must be held for at
+least 100 ns. Either may be applied alone, in any order, and they may overlap. The block re-times
+each reset in its own domain. After a core reset the block clears its state memories for at most
+300 cycles with ``pix_ready`` low, and every register returns to its reset value. Software that
+needs ``INPUT_ENABLE`` at 0 must write it again after each core reset.
 
 Test
 ----
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. In shift mode both are 1 and both
-clocks run at 25 MHz. Chains 0 to 3 run through the top's own flip-flops and then the four
-partitions. Chain 4 holds the ``reg_clk`` flip-flops. ``scan_out`` is 0 while ``scan_en`` is 0.
+clocks run at 25 MHz. ``scan_out`` is 0 while ``scan_en`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - Path
+   * - 0 to 3
+     - ``clk``
+     - 2,923 each
+     - the top's segment, then chain ``k`` of partitions 0 to 3, each ending in a lockup latch
+   * - 4
+     - ``reg_clk``
+     - 55
+     - the register port's ``reg_clk`` flip-flops
+
+The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist, in run r09, each chain in shift mode at 25 MHz.
+A timing model cannot apply ``scan_en``, so a chip that times the block by its models must set
+its own false path on ``scan_out`` in ``func`` mode.
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The chip grid connects to the
-block's TopMetal2 horizontal straps, which carry power only. The specification's static IR-drop
-limit of 3% per rail is shared between the block's levels, 1.5% inside each partition and 1.5% at
-the top, because their drops add. The drop of the chip grid to the block's straps comes on top of
-that and is the chip level's own budget.
+The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The chip grid connects to the block's
+TopMetal2 horizontal straps, which carry power only: 10 um wide, VDD and VSS 5 um apart in pairs,
+on a 100 um pitch across the whole die. Below them, TopMetal1 straps (6 um wide, 4 um apart in
+pairs) run upright through the spine and every channel, and each partition's TopMetal1 supply pins
+join the TopMetal2 straps by vias.
 
-Software
---------
+.. list-table::
+   :header-rows: 1
 
-After a core reset the block clears its state memories for at most 300 cycles with ``pix_ready``
-low, and every register returns to its reset value. Software that needs ``INPUT_ENABLE`` at 0 must
-write it again after each core reset. The classifier must pack pixels continuously across rows,
-with the upper pixel of the last beat ignored when a region's pixel count is odd, as the interface
-document states. That convention must be confirmed with the classifier's owner.
+   * - Figure
+     - Value (run r09, sustained workload, typical corner)
+   * - power of the block
+     - 85.57 mW, each partition 18.18 mW of it
+   * - static IR drop at the top
+     - 0.64%, within its 1.5%
+   * - static IR drop in a partition
+     - 0.043%, within its 1.5%
+
+The specification's static IR-drop limit of 3% per rail is shared between the levels, 1.5% inside
+each partition and 1.5% at the top, because their drops add. The drop of the chip grid to the
+block's straps comes on top and is the chip level's own budget.
+
+Open at chip integration
+------------------------
+
+* Metal density and fill. The block is not filled with metal, and the kit's density rules are not
+  checked here. The chip level must fill the block's area and check density.
+* Pixel packing of the classifier. The block expects pixels packed continuously across rows, with
+  the upper pixel of a region's last beat ignored when its pixel count is odd, as the interface
+  document states. The classifier's owner must confirm that convention.

@@ -89,3 +89,23 @@ files it used.
      - 0
      - 0
      - 309,618 (partition, after tree and repair)
+   * - :doc:`r08_clean_checkout`
+     - f095d23
+     - both
+     - partition sign-off FAIL (gatesim, antenna), top global route overflow
+     - --
+     - --
+     - --
+     - 28 (top)
+     - 0
+     - --
+   * - :doc:`r09_release`
+     - 833ec88, then 31b4218 from the ECO stage
+     - both
+     - GDS, SIGNOFF PASS (partition), SIGNOFF OPEN (top, the state-loop goal); hand-off views
+     - +0.504 (partition), +0.414 (top)
+     - 0.00
+     - +0.099, +0.090 (fast)
+     - 0
+     - 0
+     - 307,847 (partition), 278,561 (top), after tree and repair
