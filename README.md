@@ -7,79 +7,127 @@ ITU-T T.88, Annex E. Eight coder engines in four copies of one hardened partitio
 code all eight masks at one pixel per cycle. The top (`brechin_mqc`) holds the input stage, the
 line buffer and window broadcast, the chunk merger and output FIFO, and the register port. The
 design is implemented on IHP SG13G2 at 115 MHz with 18 two-port 512x32 SRAMs. The withdrawn
-two-port 1024x32 appears in no view that the flow reads.
+two-port 1024x32 appears in no view that the flow reads and in no hand-off view.
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
 The routed partition: doc/images/mqc_partition_routed.png.
 
-Both levels are signed off: `signoff` gives SIGNOFF PASS for `mqc_partition` (28 checks) and for
-`brechin_mqc` (30 checks), run r07, and the project's own checks pass on the final layouts.
-
-The RTL is frozen at commit 03617ab. Every later RTL change cites a report, a review finding or a
-failing test.
+`mqc_partition` is signed off: `signoff` gives SIGNOFF PASS in run r09 (29 checks, 30 with
+`--release`). `brechin_mqc` passes every sign-off check except one goal and is not signed off. The
+locked goal `bench_state_loop_cycles` reads a figure that the sign-off bench cannot measure, since
+that bench may not reach inside the design, so the top's sign-off is OPEN on a row that begins with
+`tool:` in signoff/pending. The project's own run (`make state-loop`) measures the state loop at 5
+cycles, within the limit of 5. Every project check passes on run r09's layouts.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see runs/index.rst) at the commits given
-there.
+Figures come from run r09, `make signoff` from a clean checkout of commit 833ec88, with the top rebuilt from its ECO stage at 31b4218 (runs/index.rst
+and runs/r09_release.rst), unless the last column names another source.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.492 ns, top +0.411 ns, flat across both levels +0.247 ns | r07 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.105 ns, top +0.080 ns, flat +0.028 ns (fast) | r07 |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | bench `test=workload` |
-| state loop | read, update and write-back within 5 cycles | written back 5 edges after capture, proved by sby | `make formal` |
-| partition utilization | 56%, 2:1 outline | 56.5%, 1,491.84 x 745.92 um | r02 |
-| top channels | at most 25 um | 24 um | r03 |
-| placed standard-cell area | outline at 56% of core less SRAM | partition 278,995 um2 (56.5%, 1,495.02 x 747.51 um at 56%); top 214,682 um2 (24.6%: its outline is set by the partitions and SRAMs, 2,919.79 x 1,759.45 um at 56%) | r06, `make utilization` |
-| partition cells | about 13,000 | 13,516 (12,448 without buffers) | r01 |
-| top cells | about 11,000 | 8,029 synthesized, 12,973 placed; 57,131 over all levels | r06 |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.045%, top 0.62% (VSS) on the workload | r07, r06 |
-| power | | 85.05 mW on the workload, the partitions at 18.06 mW each | r06 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net) 201.4 at worst, within its 220 | r07 |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r07 |
+| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.504 ns, top +0.414 ns, flat across both levels +0.504 ns | r09 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.099 ns, top +0.090 ns, flat +0.090 ns (fast) | r09 |
+| timing models against flat timing | within 10 ps on the worst boundary paths | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r09 |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | r09, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows (`make state-loop`); proved for one engine by sby | r09, `make formal` |
+| partition outline and utilization | 2:1, 56% | 1,491.84 x 745.92 um, 56.1% | r09, `make utilization` |
+| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top) | 1,112,793 um2, 5,626,546 um2 | r09 |
+| top channels | at most 25 um | 24 um | r09 floorplan |
+| partition cells | about 13,000 | 13,377 synthesized, 18,958 placed | r09, `make cell-counts` |
+| top cells | about 11,000 | 8,029 synthesized, 13,272 placed | r09, `make cell-counts` |
+| block cells | about 63,000 placed | 61,537 synthesized, 89,104 placed (four partitions and the top) | r09, `make cell-counts` |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.043%, top 0.64% (VSS) on the workload | r09 |
+| power | | 85.57 mW on the workload at the typical corner, each partition 18.18 mW | r09 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.463 ns, 120 ps; partition 0.123 ns, 52 ps | r09 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net) 0 gates over 200 | r09 |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r09 |
+| DRC, LVS | clean | 0 and clean at both levels | r09 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks); `brechin_mqc` OPEN, 29 passed, the state-loop goal open | r09 |
+
+## Cell counts
+
+Counted by `make cell-counts` on run r09's synthesized netlists and final layouts. The whole block
+is four partitions and the top. Placed cells are every standard cell of the layout except fill.
+Sign-off's `all_levels_cells` figure counts its `logic_cells` instead (the synthesized cells
+without buffers): 56,679 in run r09, the top's 7,363 and four times the partition's 12,329.
+
+| Level | Stage | Logic | Flip-flops | Clock gates | Lockup latches | Ties | Flow buffers | Clock tree | Hold cells | Diodes | Fill | Placed (no fill) | Placed area (um2) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| partition | synthesized | 10,817 | 2,380 | 178 | 0 | 2 | 0 | 0 | 0 | 0 | 0 | 13,377 | 216,237 |
+| partition | final | 9,775 | 2,380 | 178 | 4 | 3,156 | 1,792 | 952 | 538 | 183 | 20,276 | 18,958 | 307,847 |
+| top | synthesized | 5,733 | 2,227 | 67 | 0 | 2 | 0 | 0 | 0 | 0 | 0 | 8,029 | 164,951 |
+| top | final | 5,069 | 2,227 | 67 | 5 | 1,672 | 1,925 | 974 | 883 | 450 | 29,317 | 13,272 | 278,561 |
+| block | synthesized | 49,001 | 11,747 | 779 | 0 | 10 | 0 | 0 | 0 | 0 | 0 | 61,537 | 1,029,899 |
+| block | final | 44,169 | 11,747 | 779 | 21 | 14,296 | 9,093 | 4,782 | 3,035 | 1,182 | 110,421 | 89,104 | 1,509,949 |
+
+The synthesized block (61,537) meets the estimate of about 63,000. The placed count is larger
+because every flip-flop without a reset needs a tie cell for its reset pin, and the layout adds
+repair buffers, the clock trees, hold cells and antenna diodes; taps are not needed on this kit.
+Logic cells fall after placement because the mapper's buffers are removed and repaired again.
 
 ## Closed and open
 
-Closed: the specification and interface document, the reference model with its decoder, the RTL of
-both levels (frozen), the self-checking testbench (nine runs, all passing, coverage 98.97% of lines
-and 98.86% of branches, mutants 28 of 30 and 18 of 20 on the top), the write-back bound proof, both
-levels from synthesis to GDS with scan chains, clock trees, ECO and sign-off, the hand-off views of
-the partition (one corner a session), flat timing across the levels, the scan shift simulation on
-both levels' final netlists, the TopMetal2 spacing check, the strict antenna check with diodes at
-the partition's SRAM inputs, and the CI checks. The SDC sets no limit
-on clock-path slew, so no own slew script is needed beside sign-off's clock checks.
+Closed: the specification and interface document, with the bound on how long a complete chunk
+waits; the reference model with its decoder; the RTL of both levels (frozen at 03617ab, with the
+unused re-initialization bits removed at 812f67a on a coverage report and a proof); the
+self-checking testbench (ten runs, all passing; coverage 99.8% of lines and 99.4% of branches;
+mutants 28 of 30 and 19 of 20 on the top, 28 of 30 and 18 of 20 on the partition); the state-loop
+monitor (`make state-loop`, seen to fail on a late write-back); the formal proofs; both levels from
+a clean checkout to GDS with scan chains, clock trees, ECO and sign-off; timing models that agree
+with flat timing on the boundary; the hand-off views of both levels with their manifest, release
+check and read-back; flat timing; the scan shift simulation on both final netlists; the reset
+X-check; the TopMetal2 spacing and strict antenna checks; cell counts and the port-register clock
+report; and the CI checks. The SDC sets no limit on clock-path slew, so no own slew script is needed
+beside sign-off's clock checks.
 
-Open, each with its reason in signoff/pending:
+Open:
 
 | Item | State |
 | --- | --- |
-| mutant survivors | within the bars, still without a test that kills them: the chunk packer's `~last_served` held at 1 (free order between masks), a chunk-buffer lane compare (`fill == lane` held at 1), the SRAM wrapper's read enable during a write (`~a_we` held at 1), and a header check bit (`header_colors[0]` held at 0 in `<= 9`, equivalent by inspection, not proved); the bank-1 re-initialization queue lines of `mqc_engine` are not reached from the ports |
-| locked cell counts | the locked limits double the specification's cell estimates |
-| classifier packing | continuous raster packing awaits the classifier owner's confirmation |
+| state-loop goal | `bench_state_loop_cycles` reads a figure from the sign-off bench, which may not reach inside the design (`bench/inside` rejects both hierarchical references and `bind`); `make state-loop` stands in and gives 5 (tool: row in signoff/pending), so the top's sign-off is OPEN |
+| release 1.0 | `signoff run --release` allows nothing open, so the release is not signed off while the row above stands |
+| mutant survivors, all within the bars | top: the SRAM wrapper's read enable during a write (`~a_we` held at 1; the kit's model writes and drives the word during the clear after reset, no test or proof yet), the chunk buffer's lane compare (`fill == lane` held at 1; miter proof undecided), the header compare bit (proved equivalent by eqy); partition: `write_qe[1]` held at 0 (no Qe of the table has bit 1 set, not proved), `pair_distance[1]` held at 0 in the re-initialization hit compare, `last_served` without reset (first choice after reset, left free), `~clearing` held at 0 in `free1` (no test) |
+| timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
+| clean run | run r09's top was rebuilt from its ECO stage at 31b4218 in the same checkout, not repeated from an empty folder |
+| chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the CI test command: model self-test, formal proof, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks |
+| `make ci` | the CI test command: model self-test, formal proofs, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
+| `make signoff` | both levels to GDS with the ECO stage, `signoff run` at each level (the partition's beside the top's flow), then the project's own checks |
+| `make handoff`, `make handoff-readback` | the hand-off views of both levels with their manifest and release check, and their read-back |
 | `make model` | reference model self-test |
-| `make formal` | the engine's write-back bound proof and its cover trace |
+| `make formal` | the engine's write-back bound, the re-initialization proof and the input stage's mutant equivalence |
+| `make state-loop`, `make state-loop-late` | the sustained workload with the state-loop monitor, and the same on a copy whose write-back is one edge late, which must fail |
 | `make gds-partition`, `make gds-top` | the flow of each level to GDS |
 | `make signoff-partition`, `make signoff-top` | the sign-off command at one level (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make flat-timing`, `make scan-sim-partition`, `make scan-sim-top`, `make reset-xcheck`, `make tm2-spacing`, `make antenna-strict`, `make utilization` | the project's own checks |
+| `make cell-counts`, `make port-clock` | cell counts by kind, and the clock at the top's port registers |
 
 Tools needed: Yosys (with read_slang), OpenROAD with OpenSTA, Verilator, Icarus Verilog,
-SymbiYosys, KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
-command, which is the project's sign-off.
+SymbiYosys and EQY, KLayout, Python 3, GNU make, git, the IHP SG13G2 kit in `$PDK_ROOT` with the
+flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+
+## Release
+
+Release 1.0 was prepared from run r09 at commit 31b4218: `make signoff`, `make handoff` and
+`signoff run --release` at both levels. `--release` gave SIGNOFF PASS for `mqc_partition` (30
+checks) and SIGNOFF FAIL for `brechin_mqc` (30 passed, goals failed on `bench_state_loop_cycles`,
+which has no figure from the sign-off bench), so release 1.0 is not signed off. The hand-off views,
+their manifest and the read-back come from that run, and no hand-off view names the withdrawn
+two-port 1024x32.
 
 ## Documents
 
 | Document | Content |
 | --- | --- |
-| doc/interface.rst | ports, input and output formats, registers, resets |
-| doc/specification.rst | units, pipeline, memories and the map from the withdrawn macros, clocks, resets, scan |
+| doc/interface.rst | ports, input and output formats, chunk order, registers, resets |
+| doc/specification.rst | units, pipeline, memories, clocks, resets, scan, floorplan, verification |
+| doc/memory_map.rst | the map from the withdrawn macros to their banks, with instance names |
+| doc/integration.rst | the hand-off views, pins and budgets, clocks, resets, test, power, what chip integration must do |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | runs/index.rst | the table of runs and a record of each decisive run |
