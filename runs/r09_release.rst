@@ -73,6 +73,17 @@ The top's worst setup path in ``func`` mode runs from partition 2's ``scan_out[1
 shift mode can use them. In ``func`` mode ``scan_out`` is held at 0 inside the partition, so flat
 timing has no such path.
 
+Release
+-------
+
+::
+
+   SIGNOFF PASS mqc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL brechin_mqc (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+``--release`` allows nothing open, so the state-loop goal fails there, and release 1.0 is not
+signed off. Every other check of the top passed, the record of runs/signoff.csv among them.
+
 Timing models against flat timing
 ---------------------------------
 
