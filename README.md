@@ -29,7 +29,7 @@ and runs/r09_release.rst), unless the last column names another source.
 | --- | --- | --- | --- |
 | core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.504 ns, top +0.414 ns, flat across both levels +0.504 ns | r09 |
 | hold | 50 ps uncertainty, slow and fast corners | partition +0.099 ns, top +0.090 ns, flat +0.090 ns (fast) | r09 |
-| timing models against flat timing | within 10 ps on the worst boundary paths | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r09 |
+| partition timing models | flat timing across the hierarchy | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r09 |
 | pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | r09, sign-off bench |
 | state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows (`make state-loop`); proved for one engine by sby | r09, `make formal` |
 | partition outline and utilization | 2:1, 56% | 1,491.84 x 745.92 um, 56.1% | r09, `make utilization` |
