@@ -35,9 +35,9 @@ Second pass
    SIGNOFF OPEN brechin_mqc (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
 
 The open item is the locked goal ``bench_state_loop_cycles``, which reads a figure from the sign-off
-bench. That bench may not reach inside the design, by hierarchical reference or by ``bind``
-(``bench/inside`` rejected both), and the count needs the partition ports and the state banks. The
-project's own run, ``make state-loop``, binds the probes and printed 5 cycles over 451,156 windows
+bench. That bench may not reach inside the design: the sign-off rules forbid hierarchical
+references into it, and ``bench/inside`` rejected probes attached by ``bind``, while the count
+needs the partition ports and the state banks. The project's own run, ``make state-loop``, binds the probes and printed 5 cycles over 451,156 windows
 (limit 5). The row stands in signoff/pending with a reason that begins with ``tool:``.
 
 .. list-table::

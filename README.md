@@ -86,7 +86,7 @@ Open:
 
 | Item | State |
 | --- | --- |
-| state-loop goal | `bench_state_loop_cycles` reads a figure from the sign-off bench, which may not reach inside the design (`bench/inside` rejects both hierarchical references and `bind`); `make state-loop` stands in and gives 5 (tool: row in signoff/pending), so the top's sign-off is OPEN |
+| state-loop goal | `bench_state_loop_cycles` reads a figure from the sign-off bench, which may not reach inside the design (the sign-off rules forbid hierarchical references into it, and `bench/inside` rejected `bind` probes); `make state-loop` stands in and gives 5 (tool: row in signoff/pending), so the top's sign-off is OPEN |
 | release 1.0 | `signoff run --release` allows nothing open, so the release is not signed off while the row above stands |
 | mutant survivors, all within the bars | top: the SRAM wrapper's read enable during a write (`~a_we` held at 1; the kit's model writes and drives the word during the clear after reset, no test or proof yet), the chunk buffer's lane compare (`fill == lane` held at 1; miter proof undecided), the header compare bit (proved equivalent by eqy); partition: `write_qe[1]` held at 0 (no Qe of the table has bit 1 set, not proved), `pair_distance[1]` held at 0 in the re-initialization hit compare, `last_served` without reset (first choice after reset, left free), `~clearing` held at 0 in `free1` (no test) |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
