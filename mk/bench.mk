@@ -1,6 +1,6 @@
 # state loop of the sustained workload, measured by the project's own bench build
 
-.PHONY: state-loop state-loop-late state-loop-netlist
+.PHONY: state-loop state-loop-late state-loop-netlist state-loop-check-cases
 
 BUILD ?= build
 PYTHON ?= python3
@@ -19,7 +19,7 @@ STATE_LOOP_BIND := tb/mqc_state_loop_bind.sv
 STATE_LOOP_ARGS := +verilator+seed+1 +verilator+quiet +test=workload +state_loop +period_ns=8.695
 STATE_LOOP_SECONDS := 120
 STATE_LOOP := $(BUILD)/state_loop
-STATE_LOOP_NETLIST ?= $(BUILD)/brechin_mqc/synth.v
+STATE_LOOP_NETLIST ?= $(BUILD)/brechin_mqc/signoff/layout/final.v $(BUILD)/mqc_partition/signoff/layout/final.v
 STATE_LOOP_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # the same build options as the sign-off bench
@@ -38,32 +38,30 @@ define state_loop_run
 		echo "exit $$?" > $(1)/run.exit
 endef
 
-# The last line of the bench is read without the simulator's own lines, which begin with "- ".
-define state_loop_check
-	@log=$(1)/run.log; \
-	last=$$(grep -v "^- " $$log | tail -n 1); \
-	figure=$$(sed -n 's/^FIGURE state_loop_cycles \([0-9][0-9]*\)$$/\1/p' $$log | tail -n 1); \
-	grep -h "^state loop\|^FIGURE\|^BENCH" $$log | head -n 20; \
-	cat $(1)/run.exit; \
-	if ! grep -qx "exit 0" $(1)/run.exit; then echo "$@: FAIL, the run crashed or timed out"; exit 1; fi; \
-	if [ "$$last" != "BENCH PASS" ]; then echo "$@: FAIL, the last line is not BENCH PASS"; exit 1; fi; \
-	if [ -z "$$figure" ]; then echo "$@: FAIL, no FIGURE state_loop_cycles"; exit 1; fi; \
-	if [ "$$figure" -gt 5 ]; then echo "$@: FAIL, $$figure cycles, limit 5"; exit 1; fi; \
-	echo "$@: PASS, $$figure cycles, limit 5"
-endef
+STATE_LOOP_LIMIT := 5
+state_loop_check = scripts/state_loop_check.sh $@ $(1) $(STATE_LOOP_LIMIT)
 
-state-loop:
+state-loop: state-loop-check-cases
 	$(call state_loop_run,$(STATE_LOOP)/rtl,$(BENCH_RTL))
 	$(call state_loop_check,$(STATE_LOOP)/rtl)
 
-# The top's synthesized netlist with the partitions as RTL. Cell models come from the kit's
-# Liberty, apart from the two cells of tb/mqc_kit_cells.sv.
+# The check must reject a count over the limit, a missing figure and one it cannot read.
+state-loop-check-cases:
+	@for case in over none garbled; do \
+		if scripts/state_loop_check.sh $$case tests/cases/state_loop_check/$$case $(STATE_LOOP_LIMIT) > /dev/null; then \
+			echo "$@: FAIL, the check passed tests/cases/state_loop_check/$$case"; exit 1; fi; \
+	done; \
+	echo "$@: PASS, the check rejects every case"
+
+# The signed-off layout's netlists of the top and the partition. The probes bind to the
+# partition's ports and the SRAM macros, which both netlists keep. Cell models come from the
+# kit's Liberty, apart from the two cells of tb/mqc_kit_cells.sv.
 state-loop-netlist:
 	rm -rf $(STATE_LOOP)/netlist
 	mkdir -p $(STATE_LOOP)/netlist
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(STATE_LOOP_LIBERTY); delete sg13g2_dfrbpq_1; \
 		write_verilog -noattr $(STATE_LOOP)/netlist/cells.v"
-	$(call state_loop_run,$(STATE_LOOP)/netlist/run,$(STATE_LOOP)/netlist/cells.v $(STATE_LOOP_NETLIST) $(PARTITION_RTL))
+	$(call state_loop_run,$(STATE_LOOP)/netlist/run,$(STATE_LOOP)/netlist/cells.v $(STATE_LOOP_NETLIST))
 	$(call state_loop_check,$(STATE_LOOP)/netlist/run)
 
 # The same run on a copy of the RTL whose write-back is one edge late must fail in the monitor.

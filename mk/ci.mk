@@ -27,8 +27,10 @@ define run_steps
 	@passed=0; failed=0; failed_steps=""; \
 	for step in $(1); do \
 		echo "==== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; fi; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+		else failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; result=failed; fi; \
+		echo "==== $$step $$result, $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failed_steps" ] || echo "failed steps:$$failed_steps"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -40,7 +42,7 @@ ci:
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the
 # project's own checks
-SIGNOFF_STEPS := signoff-partition-beside-top signoff-top state-loop flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization formal model
+SIGNOFF_STEPS := signoff-partition-beside-top signoff-top state-loop state-loop-netlist formal-scan-out-gate flat-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization formal model
 
 # The partition's sign-off runs beside the top's flow, which needs only the partition's views.
 .PHONY: signoff signoff-partition-beside-top
@@ -49,3 +51,12 @@ signoff-partition-beside-top:
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+# release bars at both levels, after make signoff and make handoff-readback
+.PHONY: release
+release:
+	@status=0; \
+	for level in mqc_partition brechin_mqc; do \
+		$(SIGNOFF) run signoff/$$level.toml --release --out $(BUILD)/release/$$level || status=1; \
+	done; \
+	exit $$status

@@ -58,3 +58,24 @@ formal-mutant-chunk-buffer:
 	cd formal && sby -f -d ../$(CHUNK_MUTANT)/prove mqc_chunk_packer_miter.sby prove
 	$(call chunk_copies,0,0)
 	cd formal && sby -f -d ../$(CHUNK_MUTANT)/bad mqc_chunk_packer_miter.sby bad
+
+# The top's functional constraints hold the partitions' scan_out pins at 0. With scan_en at 0,
+# every scan_out of the signed-off partition netlist must be 0 from any state, and the same
+# proof must fail once scan_out_gate_1 has its enable tied high.
+SCAN_OUT_NETLIST ?= $(BUILD)/mqc_partition/signoff/layout/final.v
+SCAN_OUT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_OUT_GATE := $(FORMAL_EXTRA)/scan_out_gate
+scan_out_proof = $(YOSYS) -q -l $(SCAN_OUT_GATE)/$(1).log -p "read_liberty -ignore_miss_func $(SCAN_OUT_LIBERTY); \
+	read_verilog $(SCAN_OUT_NETLIST); hierarchy -top mqc_partition; $(2) flatten; opt_clean; \
+	sat -ignore_unknown_cells -set scan_en 0 -prove scan_out 4'b0000 -verify" > /dev/null 2>&1
+
+.PHONY: formal-scan-out-gate
+formal-scan-out-gate:
+	rm -rf $(SCAN_OUT_GATE)
+	mkdir -p $(SCAN_OUT_GATE)
+	test -f $(SCAN_OUT_NETLIST)
+	$(call scan_out_proof,proof,)
+	grep -q "SAT proof finished - no model found: SUCCESS" $(SCAN_OUT_GATE)/proof.log
+	! $(call scan_out_proof,bad,cd mqc_partition; connect -port scan_out_gate_1 B 1'b1; cd;)
+	grep -q "SAT proof finished - model found: FAIL" $(SCAN_OUT_GATE)/bad.log
+	@echo "formal-scan-out-gate: PASS, scan_out is 0 while scan_en is 0, and the proof fails with the gate's enable tied high"

@@ -118,12 +118,15 @@ if {[info exists ::env(FLAT_ROLE)] && $::env(FLAT_ROLE) eq "time"} {
             set slack [get_property $path_end slack]
             if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
                 set worst $slack
+                set worst_path [list [get_full_name [get_property $path_end startpoint]] \
+                                    [get_full_name [get_property $path_end endpoint]]]
             }
         }
         if {$worst eq ""} {
             puts "flat_timing: unparsed no $item path"
         } else {
             puts "flat_timing: result $item [format %.3f $worst]"
+            puts "flat_timing: path $item [join $worst_path { }]"
         }
     }
 
@@ -297,6 +300,7 @@ foreach mode {func shift} {
         set log $out/$mode\_$corner.log
         set notes {}
         array unset result
+        array unset worst_of
         if {"$mode-$corner" in $failed} {
             lappend notes "session failed"
         }
@@ -307,6 +311,8 @@ foreach mode {func shift} {
                 set stage $marker
             } elseif {[regexp {^flat_timing: result (\S+) (\S+)$} $line -> key value]} {
                 set result($key) $value
+            } elseif {[regexp {^flat_timing: path (\S+) (\S+) (\S+)$} $line -> key from to]} {
+                set worst_of($key) "$from to $to"
             } elseif {[regexp {^flat_timing: (unparsed|unannotated driver) (.*)$} $line -> kind text]} {
                 lappend notes "$kind $text"
             } elseif {[regexp {^(Warning|Error)} $line] && $stage ne "annotated"} {
@@ -335,6 +341,11 @@ foreach mode {func shift} {
         }
         puts [format "%-6s %-5s %9s %9s %9s %9s  %s" $mode $corner $result(setup) $result(hold) \
                   $result(setup_across) $result(hold_across) [expr {[llength $notes] ? "FAIL" : "PASS"}]]
+        foreach key {setup hold} {
+            if {[info exists worst_of($key)]} {
+                puts "    worst $key: $worst_of($key)"
+            }
+        }
         foreach note [lrange $notes 0 19] {
             puts "    $note"
         }

@@ -20,6 +20,16 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# partition scan outputs
+set partition_scan_out [get_pins -quiet -filter "is_hierarchical==0" {u_partition_*/scan_out[*]}]
+if {[llength $partition_scan_out]} {
+    # Each partition ANDs its scan_out with scan_en, so the pins are 0 in this mode. The timing
+    # models keep the clock to scan_out arcs for the shift mode and cannot see the gate, so the
+    # pins are held here (make formal-scan-out-gate proves the gate on the partition's netlist).
+    # Where the partitions are linked as netlists the gate holds them, and no leaf pin matches.
+    set_case_analysis 0 $partition_scan_out
+}
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports {pix_ready scan_out[*]}]
