@@ -39,7 +39,7 @@ define state_loop_run
 endef
 
 STATE_LOOP_LIMIT := 5
-state_loop_check = scripts/state_loop_check.sh $@ $(1) $(STATE_LOOP_LIMIT)
+state_loop_check = scripts/state_loop_check.sh $@ $(1)/run.log $(1)/run.exit $(STATE_LOOP_LIMIT)
 
 state-loop: state-loop-check-cases
 	$(call state_loop_run,$(STATE_LOOP)/rtl,$(BENCH_RTL))
@@ -48,7 +48,9 @@ state-loop: state-loop-check-cases
 # The check must reject a count over the limit, a missing figure and one it cannot read.
 state-loop-check-cases:
 	@for case in over none garbled; do \
-		if scripts/state_loop_check.sh $$case tests/cases/state_loop_check/$$case $(STATE_LOOP_LIMIT) > /dev/null; then \
+		test -f tests/cases/state_loop_check/$$case.out || { echo "$@: FAIL, no case $$case"; exit 1; }; \
+		if scripts/state_loop_check.sh $$case tests/cases/state_loop_check/$$case.out \
+			tests/cases/state_loop_check/$$case.exit $(STATE_LOOP_LIMIT) > /dev/null; then \
 			echo "$@: FAIL, the check passed tests/cases/state_loop_check/$$case"; exit 1; fi; \
 	done; \
 	echo "$@: PASS, the check rejects every case"

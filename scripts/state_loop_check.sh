@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
-# usage: state_loop_check.sh NAME RUN_FOLDER LIMIT
-# Reads run.log and run.exit of a state-loop run. The bench's last line is read without the
-# simulator's own lines, which begin with "- ".
+# usage: state_loop_check.sh NAME OUTPUT EXIT_FILE LIMIT
+# The bench's last line is read without the simulator's own lines, which begin with "- ".
 set -u
 name=$1
-log=$2/run.log
-exit_file=$2/run.exit
-limit=$3
+log=$2
+exit_file=$3
+limit=$4
 
 for file in "$log" "$exit_file"; do
     if [ ! -f "$file" ]; then echo "$name: FAIL, no $file"; exit 1; fi
