@@ -140,8 +140,13 @@ clocks run at 25 MHz. ``scan_out`` is 0 while ``scan_en`` is 0.
      - the register port's ``reg_clk`` flip-flops
 
 The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist, in run r09, each chain in shift mode at 25 MHz.
-A timing model cannot apply ``scan_en``, so a chip that times the block by its models must set
-its own false path on ``scan_out`` in ``func`` mode.
+Each partition ANDs every ``scan_out`` with ``scan_en`` behind its lockup latch, so the pins are 0 in
+``func`` mode. The partitions' timing models cannot apply ``scan_en`` and keep the clock to
+``scan_out`` arcs for the shift mode, so the top's ``func`` constraints hold the sixteen partition
+pins at 0 by case analysis. ``make formal-scan-out-gate`` proves the gate on the signed-off
+partition netlist (``scan_out`` is 0 from any state while ``scan_en`` is 0), and the same proof
+fails on a copy whose gate has its enable tied high. A chip that times the block by its own
+timing model must likewise hold the block's ``scan_out`` at 0 in functional mode.
 
 Power
 -----
