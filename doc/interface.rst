@@ -252,8 +252,10 @@ in any order, across regions too. A chunk's words are never interleaved with ano
 Two rules bound how long a complete chunk can wait. Partition ``p`` codes masks ``2p + 1`` and
 ``2p + 2``. When both of its masks hold a complete chunk as the partition starts its next chunk, the
 mask that did not send the partition's previous chunk goes first, so a complete chunk never waits
-behind more than one chunk of the other mask of its partition. The partitions are served in
-rotation, one whole chunk a turn, and a partition with no complete chunk is passed over. A
+behind more than one chunk of the other mask of its partition. A partition that has sent no chunk
+since the last core reset counts mask ``2p + 1`` as the sender of its previous chunk, so its first
+chunk is of mask ``2p + 2`` when both masks hold one. The partitions are served in rotation, one
+whole chunk a turn, and a partition with no complete chunk is passed over. A
 consequence can be seen at the port: when the output has been held back long enough that both
 masks of a partition hold at least two complete chunks each, that partition's chunks leave
 alternately between its two masks until one of them has none left. Beyond these rules the order
