@@ -252,6 +252,14 @@ lower nine context bits are the address.
    * - 31:23
      - region epoch
 
+After a core reset each engine clears both banks in 256 cycles, the even addresses through port A
+and the odd ones through port B, with the initial state and epoch 0. Its ``hold`` is high in every
+cycle of the clear, so no window reaches an engine while it clears. Neither a re-initialization nor
+a load of the read-word registers can then meet the clear. ``make formal`` proves on the engine
+that, with no window during the clear, no re-initialization is chosen while it lasts and every
+read-word register loads the data of a port-A read, never of a clearing write. It also proves on the
+partition that the flow control of the partition port keeps that rule.
+
 Memories
 --------
 

@@ -11,7 +11,7 @@ formal:
 	mkdir -p $(BUILD)/formal
 	cd formal && sby -f -d ../$(BUILD)/formal/prove mqc_engine_bound.sby prove
 	cd formal && sby -f -d ../$(BUILD)/formal/cover mqc_engine_bound.sby cover
-	$(MAKE) --no-print-directory formal-extra
+	$(MAKE) --no-print-directory -j3 -Otarget formal-extra
 
 bench-top:
 	$(SIGNOFF) run signoff/brechin_mqc.toml --only $(CI_CHECKS) --out $(BUILD)/ci/brechin_mqc

@@ -8,9 +8,11 @@ MUTATE := tclsh formal/mutate.tcl
 # history: the proof shows that those bits were never set.
 REINIT_ENGINE := 812f67a^:rtl/mqc_engine.v
 
-.PHONY: formal-extra formal-reinit formal-mutant-input-stage formal-mutant-chunk-buffer
+.PHONY: formal-extra formal-reinit formal-mutant-input-stage formal-mutant-qe formal-mutant-read-enable
+.PHONY: formal-engine-streams formal-mutant-chunk-lane formal-mutant-chunk-buffer
 
-formal-extra: formal-reinit formal-mutant-input-stage
+formal-extra: formal-reinit formal-mutant-input-stage formal-mutant-qe formal-mutant-read-enable formal-engine-streams \
+	formal-mutant-chunk-lane
 
 # prove_first_pixel drops the template geometry and is expected to fail
 formal-reinit:
@@ -38,7 +40,7 @@ formal-mutant-input-stage:
 
 # fill == lane stuck at 1 for word 13 lane 3, then for word 0 lane 0, which must fail. The miter's
 # induction step has not closed (stopped after 31 minutes), so the proof is undecided and neither
-# make formal nor CI runs it.
+# make formal nor CI runs it. formal-mutant-chunk-lane decides the same mutant on one buffer.
 CHUNK_MUTANT := $(MUTANTS)/chunk_buffer
 FIRST_HERE := wire       first_here = any_byte & (fill == lane) & (write_pointer == entry);
 
@@ -79,3 +81,96 @@ formal-scan-out-gate:
 	! $(call scan_out_proof,bad,cd mqc_partition; connect -port scan_out_gate_1 B 1'b1; cd;)
 	grep -q "SAT proof finished - model found: FAIL" $(SCAN_OUT_GATE)/bad.log
 	@echo "formal-scan-out-gate: PASS, scan_out is 0 while scan_en is 0, and the proof fails with the gate's enable tied high"
+# the stream rules that the chunk buffer proof takes from the engine, then a flush copy that ends
+# its stream with bytes still queued, which must fail
+STREAM_CHECK := $(FORMAL_EXTRA)/stream
+
+formal-engine-streams:
+	rm -rf $(STREAM_CHECK)
+	mkdir -p $(STREAM_CHECK)
+	cd formal && sby -f -d ../$(STREAM_CHECK)/prove mqc_engine_stream.sby prove
+	$(MUTATE) rtl/mqc_engine_flush.v $(STREAM_CHECK)/mqc_engine_flush.v \
+		"assign stream_end = busy & (queue_count < 3'd3);" "assign stream_end = busy & (queue_count < 3'd5);"
+	cd formal && sby -f -d ../$(STREAM_CHECK)/bad mqc_engine_stream.sby bad
+	grep -q "failed assertion .*mqc_engine_stream.sv:72\." $(STREAM_CHECK)/bad/logfile.txt
+
+# the same lane mutant on one chunk buffer against its copy, with the packer's pops and tail mask
+# modeled, a cover of a sent word whose lane differs, then word 0 lane 0, which must fail.
+CHUNK_LANE := $(MUTANTS)/chunk_lane
+
+define lane_copy
+	$(MUTATE) rtl/mqc_chunk_buffer.v $(CHUNK_LANE)/buffer.v "module mqc_chunk_buffer (" "module mqc_chunk_buffer_mutant ("
+	$(MUTATE) $(CHUNK_LANE)/buffer.v $(CHUNK_LANE)/mqc_chunk_buffer_mutant.v "$(FIRST_HERE)" \
+		"wire       first_here = any_byte & (((entry == $(1)) & (lane == $(2))) | (fill == lane)) & (write_pointer == entry);"
+endef
+
+formal-mutant-chunk-lane:
+	rm -rf $(CHUNK_LANE)
+	mkdir -p $(CHUNK_LANE)
+	$(call lane_copy,13,3)
+	cd formal && sby -f -d ../$(CHUNK_LANE)/accounting mqc_chunk_buffer_miter.sby accounting
+	cd formal && sby -f -d ../$(CHUNK_LANE)/prove mqc_chunk_buffer_miter.sby prove
+	cd formal && sby -f -d ../$(CHUNK_LANE)/cover mqc_chunk_buffer_miter.sby cover
+	$(call lane_copy,0,0)
+	cd formal && sby -f -d ../$(CHUNK_LANE)/bad mqc_chunk_buffer_miter.sby bad
+	grep -q "failed assertion mqc_chunk_buffer_miter" $(CHUNK_LANE)/bad/logfile.txt
+
+# write_qe[1] stuck at 0: no estimate that the engine writes back has bit 1 set, with banks that
+# keep that bit of one word; then a table whose state 1 has bit 1 set, which must fail
+QE_CHECK := $(FORMAL_EXTRA)/qe
+
+formal-mutant-qe:
+	rm -rf $(QE_CHECK)
+	mkdir -p $(QE_CHECK)
+	cd formal && sby -f -d ../$(QE_CHECK)/prove mqc_engine_qe.sby prove
+	$(MUTATE) rtl/mqc_qe_table.v $(QE_CHECK)/mqc_qe_table.v "6'd1: entry = {16'h3401," "6'd1: entry = {16'h3403,"
+	cd formal && sby -f -d ../$(QE_CHECK)/bad mqc_engine_qe.sby bad
+	grep -q "failed assertion .*mqc_engine_qe.sv:40\." $(QE_CHECK)/bad/logfile.txt
+
+# ~a_we stuck at 1 in the SRAM wrapper's read enable. The kit's model then writes as before and
+# drives the written word on A_DOUT. Only the engine writes on port A with its read data connected,
+# and it registers a read word only at the edge after a port-A read. A window let into the clear
+# must fail.
+READ_CHECK := $(FORMAL_EXTRA)/read
+
+formal-mutant-read-enable:
+	rm -rf $(READ_CHECK)
+	mkdir -p $(READ_CHECK)
+	cd formal && sby -f -d ../$(READ_CHECK)/prove mqc_engine_read.sby prove
+	cd formal && sby -f -d ../$(READ_CHECK)/cover mqc_engine_read.sby cover
+	cd formal && sby -f -d ../$(READ_CHECK)/bad mqc_engine_read.sby bad
+	grep -q "failed assertion .*mqc_engine_read.sv:4[23]\." $(READ_CHECK)/bad/logfile.txt
+
+# Partition mutant: the clearing term of free1 in engine 1. Top mutant: A_REN also high during
+# port-A writes, which only the state clear makes. Under the engine's input rule, no window while
+# clearing, reinit1 is the same with or without the term and every bank word register loads the
+# data of a port-A read. The partition's flow control is proved to keep that rule. Each failing
+# task must fail on its own assertion: the rule dropped, reinit_pending left out of the reset, the
+# port without flow control.
+FREE1 := $(FORMAL_EXTRA)/free1
+free1_task = cd formal && sby -f -d ../$(FREE1)/$(1) mqc_engine_free1.sby $(1) > ../$(FREE1)/$(1).log 2>&1
+
+.PHONY: formal-free1
+formal-extra: formal-free1
+
+formal-free1:
+	rm -rf $(FREE1)
+	mkdir -p $(FREE1)
+	$(MUTATE) rtl/mqc_engine.v $(FREE1)/mqc_engine.v "reinit_pending <= 12'd0;" ""
+	$(call free1_task,prove)
+	grep -q "DONE (PASS, rc=0)" $(FREE1)/prove.log
+	$(call free1_task,port)
+	grep -q "DONE (PASS, rc=0)" $(FREE1)/port.log
+	$(call free1_task,cover)
+	grep -q "DONE (PASS, rc=0)" $(FREE1)/cover.log
+	$(call free1_task,bad_free1)
+	grep -q "failed assertion mqc_engine.*u_free1.free1_term at" $(FREE1)/bad_free1.log
+	$(call free1_task,bad_bank0)
+	grep -q "failed assertion mqc_engine.*u_free1.bank0_word_load at" $(FREE1)/bad_bank0.log
+	$(call free1_task,bad_bank1)
+	grep -q "failed assertion mqc_engine.*u_free1.bank1_word_load at" $(FREE1)/bad_bank1.log
+	$(call free1_task,bad_reset)
+	grep -q "failed assertion mqc_engine.*u_free1.free1_term at" $(FREE1)/bad_reset.log
+	$(call free1_task,bad_port)
+	grep -q "failed assertion mqc_partition.*g_engine\[1\].u_engine.u_free1.window_rule at" $(FREE1)/bad_port.log
+	@echo "formal-free1: PASS, proofs decided and every failing task failed on its own assertion"

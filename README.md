@@ -88,7 +88,7 @@ Open:
 | --- | --- |
 | state-loop goal | `bench_state_loop_cycles` reads a figure from the sign-off bench, which may not reach inside the design (the sign-off rules forbid hierarchical references into it, and `bench/inside` rejected `bind` probes); `make state-loop` stands in and gives 5 (tool: row in signoff/pending), so the top's sign-off is OPEN |
 | release 1.0 | `signoff run --release` allows nothing open, so the release is not signed off while the row above stands |
-| mutant survivors, all within the bars | top: the SRAM wrapper's read enable during a write (`~a_we` held at 1; the kit's model writes and drives the word during the clear after reset, no test or proof yet), the chunk buffer's lane compare (`fill == lane` held at 1; miter proof undecided), the header compare bit (proved equivalent by eqy); partition: `write_qe[1]` held at 0 (no Qe of the table has bit 1 set, not proved), `pair_distance[1]` held at 0 in the re-initialization hit compare, `last_served` without reset (first choice after reset, left free), `~clearing` held at 0 in `free1` (no test) |
+| mutant survivors, all within the bars | top: the SRAM wrapper's read enable during a write (`~a_we` held at 1; the kit's model then still writes and drives the written word, and `make formal` proves that the engine registers a read word only at the edge after a port-A read), the chunk buffer's lane compare (`fill == lane` held at 1; `make formal-mutant-chunk-lane` proves on one buffer that no byte the packer sends changes, with the buffer's own rules taken as assumptions, of which only the engine's stream rules are proved, while the miter of two packers stays undecided), the header compare bit (proved equivalent by eqy); partition: `write_qe[1]` held at 0 (`make formal` proves that no estimate written back has bit 1 set), `pair_distance[1]` held at 0 in the re-initialization hit compare, `last_served` without reset (first choice after reset, left free), `~clearing` held at 0 in `free1` (no test) |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
 | clean run | run r09's top was rebuilt from its ECO stage at 31b4218 in the same checkout, not repeated from an empty folder |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
@@ -101,7 +101,8 @@ Open:
 | `make signoff` | both levels to GDS with the ECO stage, `signoff run` at each level (the partition's beside the top's flow), then the project's own checks |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels with their manifest and release check, and their read-back |
 | `make model` | reference model self-test |
-| `make formal` | the engine's write-back bound, the re-initialization proof and the input stage's mutant equivalence |
+| `make formal` | the engine's write-back bound, the re-initialization proof, the input stage's mutant equivalence, the proofs for the `write_qe[1]` and SRAM read-enable mutants, and the engine's stream rules that the chunk buffer proof assumes |
+| `make formal-mutant-chunk-lane` | the proof for the chunk buffer's lane mutant, which takes a few minutes and runs outside `make formal` and CI |
 | `make state-loop`, `make state-loop-late` | the sustained workload with the state-loop monitor, and the same on a copy whose write-back is one edge late, which must fail |
 | `make gds-partition`, `make gds-top` | the flow of each level to GDS |
 | `make signoff-partition`, `make signoff-top` | the sign-off command at one level (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
