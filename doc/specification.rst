@@ -540,9 +540,11 @@ a due address write the initial state, and no transition leads to index 0.
 
 The figure ``state_loop_cycles`` is the largest number of edges from a window's capture to the
 write of its state. The target passes when the run ends with BENCH PASS and the figure is 5 or
-less. On the RTL the run gave 5 over 451,156 windows. ``make state-loop-netlist`` runs the same on
-the top's synthesized netlist with the partitions as RTL, with cell models read from the kit's
-Liberty, and also gave 5.
+less. ``make state-loop-netlist`` runs the same on the signed-off layout netlists of both levels,
+with cell models read from the kit's Liberty. The probes bind to the partition ports and the SRAM
+macros, which the netlists keep. ``make signoff`` runs both and fails when either prints a figure
+over 5 or none. A check of the reading itself rejects three cases from the test cases: a count of
+6, no figure and a figure it cannot read.
 
 ``make state-loop-late`` applies a patch from the test cases that delays port B of every state
 bank by one edge to a copy of the RTL, and passes only when the same run fails in the monitor. It

@@ -38,7 +38,9 @@ The open item is the locked goal ``bench_state_loop_cycles``, which reads a figu
 bench. That bench may not reach inside the design: the sign-off rules forbid hierarchical
 references into it, and ``bench/inside`` rejected probes attached by ``bind``, while the count
 needs the partition ports and the state banks. The project's own run, ``make state-loop``, binds the probes and printed 5 cycles over 451,156 windows
-(limit 5). The row stands in signoff/pending with a reason that begins with ``tool:``.
+(limit 5). The row stood in signoff/pending as a fault of the sign-off command. After this run the
+goal left the locked limits, and the state loop is measured by the project's own run alone (run
+r10).
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +70,12 @@ needs the partition ports and the state banks. The project's own run, ``make sta
      - 99.5%, 99.2%; 93%, 90%
      - 99.8%, 99.4%; 93%, 95%
 
-The top's worst setup path in ``func`` mode runs from partition 2's ``scan_out[1]`` to partition
-3's ``scan_in[1]`` through the partitions' timing models, which keep the scan arcs so that the
-shift mode can use them. In ``func`` mode ``scan_out`` is held at 0 inside the partition, so flat
-timing has no such path.
+The top's two worst setup paths in ``func`` mode, from sign-off's per-path table
+(timing/func/slow_1p08V_125C), are ``pix_valid`` to ``u_front.u_input_stage.beat_row[14]`` at
++0.4136 ns and partition 2's ``scan_out[1]`` to partition 3's ``scan_in[1]`` at +0.4153 ns. The
+second runs through the partitions' timing models, which keep the scan arcs so that the shift mode
+can use them. In ``func`` mode ``scan_out`` is held at 0 inside the partition, so flat timing has no
+such path.
 
 Release
 -------
