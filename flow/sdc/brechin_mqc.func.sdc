@@ -21,13 +21,17 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # partition scan outputs
-set partition_scan_out [get_pins -quiet -filter "is_hierarchical==0" {u_partition_*/scan_out[*]}]
-if {[llength $partition_scan_out]} {
-    # Each partition ANDs its scan_out with scan_en, so the pins are 0 in this mode. The timing
-    # models keep the clock to scan_out arcs for the shift mode and cannot see the gate, so the
-    # pins are held here (make formal-scan-out-gate proves the gate on the partition's netlist).
-    # Where the partitions are linked as netlists the gate holds them, and no leaf pin matches.
-    set_case_analysis 0 $partition_scan_out
+if {![info exists ::top_flow_scan_nets_free]} {
+    set partition_scan_out [get_pins -quiet -filter "is_hierarchical==0" {u_partition_*/scan_out[*]}]
+    if {[llength $partition_scan_out]} {
+        # Each partition ANDs its scan_out with scan_en, so the pins are 0 in this mode. The timing
+        # models keep the clock to scan_out arcs for the shift mode and cannot see the gate, so the
+        # pins are held here (make formal-scan-out-gate proves the gate on the partition's netlist).
+        # The top's flow leaves them free, because its repair must still buffer the scan nets
+        # between partitions, whose slew and load are checked in every mode. Where the partitions
+        # are linked as netlists the gate holds them, and no leaf pin matches.
+        set_case_analysis 0 $partition_scan_out
+    }
 }
 
 # drivers and loads

@@ -74,7 +74,10 @@ proc set_top_layers {} {
     }
 }
 
+# The flow keeps the partitions' scan_out pins out of case analysis, so that repair sees the
+# scan nets between partitions in func mode as well.
 proc read_top_sdc {} {
+    set ::top_flow_scan_nets_free 1
     read_sdc flow/sdc/brechin_mqc.func.sdc
 }
 
