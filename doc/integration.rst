@@ -105,8 +105,38 @@ Clocks
 
 The figures are measured on the final layout with sign-off's parasitics by ``make port-clock``
 (``scripts/port_clock.tcl``), over the flip-flops on the timed port paths of ``func`` mode,
-in run r09. The chip's clock tree must deliver both clocks to the pins with these insertion
+in run r10. The chip's clock tree must deliver both clocks to the pins with these insertion
 delays in mind, since the budgets count from the mean arrival at the port registers.
+
+Worst paths
+-----------
+
+At the slow corner in ``func`` mode the block's worst setup path lies inside a partition, and the
+top's own worst path is the pixel input's valid bit into the input stage, within its 3.5 ns input
+budget. Sign-off times the top with the partitions' models, flat timing links both levels'
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (run r10)
+     - Sign-off
+     - Flat timing
+   * - ``g_engine[0].u_engine.code_context[9]`` to ``coded_first[5]`` in a partition
+     - +0.504 ns (partition sign-off)
+     - +0.504 ns (``u_partition_0``)
+   * - ``pix_valid`` to ``u_front.u_input_stage.beat_row[14]``
+     - +0.414 ns
+     - +0.519 ns
+   * - line buffer SRAM ``A_DOUT[0]`` to ``line2_next[0]``
+     - +0.521 ns
+     - +0.521 ns
+
+Sign-off and flat timing agree on register paths. On the input path they differ by the budget's
+reference, the mean clock arrival at the port registers, which flat timing takes over the
+partitions' flip-flops as well. The top's sign-off figure comes from its per-path table
+(``timing/func/slow_1p08V_125C``), and the flat figures from ``make flat-timing`` and a query of
+the same linked netlists.
 
 Resets
 ------
@@ -139,7 +169,7 @@ clocks run at 25 MHz. ``scan_out`` is 0 while ``scan_en`` is 0.
      - 55
      - the register port's ``reg_clk`` flip-flops
 
-The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist, in run r09, each chain in shift mode at 25 MHz.
+The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist, in run r10, each chain in shift mode at 25 MHz.
 Each partition ANDs every ``scan_out`` with ``scan_en`` behind its lockup latch, so the pins are 0 in
 ``func`` mode. The partitions' timing models cannot apply ``scan_en`` and keep the clock to
 ``scan_out`` arcs for the shift mode, so the top's ``func`` constraints hold the sixteen partition
@@ -161,7 +191,7 @@ join the TopMetal2 straps by vias.
    :header-rows: 1
 
    * - Figure
-     - Value (run r09, sustained workload, typical corner)
+     - Value (run r10, sustained workload, typical corner)
    * - power of the block
      - 85.57 mW, each partition 18.18 mW of it
    * - static IR drop at the top

@@ -109,3 +109,23 @@ files it used.
      - 0
      - 0
      - 307,847 (partition), 278,561 (top), after tree and repair
+   * - :doc:`r10_release` (r10pre)
+     - b4b3db5
+     - both
+     - partition SIGNOFF PASS; top electrical FAIL (scan nets between partitions unbuffered), stopped in the top's sign-off
+     - +0.504 (partition)
+     - 0.00
+     - +0.099 (partition)
+     - 0
+     - 0
+     - 307,847 (partition)
+   * - :doc:`r10_release`
+     - 965af7e (release 1.0)
+     - both
+     - GDS, SIGNOFF PASS at both levels, also with ``--release``; hand-off views
+     - +0.504 (partition), +0.414 (top)
+     - 0.00
+     - +0.099, +0.090 (fast)
+     - 0
+     - 0
+     - 307,847 (partition), 278,561 (top), after tree and repair

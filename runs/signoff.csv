@@ -4,14 +4,14 @@ brechin_mqc,cell_area_um2,278561
 brechin_mqc,core_area_um2,5.62508e+06
 brechin_mqc,die_area_um2,5.62655e+06
 brechin_mqc,excepted_endpoints,226
-brechin_mqc,exceptions,14
+brechin_mqc,exceptions,15
 brechin_mqc,hold_slack_ns,0.089535
 brechin_mqc,max_delays_ns,68.695
 brechin_mqc,period_ns,8.695
 brechin_mqc,power_mw,85.5715
 brechin_mqc,setup_slack_ns,0.413588
 brechin_mqc,synth_cells,8029
-brechin_mqc,timed_endpoints,12021
+brechin_mqc,timed_endpoints,12009
 brechin_mqc,wire_length_um,1.20461e+06
 mqc_partition,bench_pixel_rate,1
 mqc_partition,cell_area_um2,307847

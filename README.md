@@ -11,47 +11,46 @@ two-port 1024x32 appears in no view that the flow reads and in no hand-off view.
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
-The routed partition: doc/images/mqc_partition_routed.png.
+The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r10, whose
+layouts are the same as run r09's.
 
-`mqc_partition` is signed off: `signoff` gives SIGNOFF PASS in run r09 (29 checks, 30 with
-`--release`). `brechin_mqc` passes every sign-off check except one goal and is not signed off. The
-locked goal `bench_state_loop_cycles` reads a figure that the sign-off bench cannot measure, since
-that bench may not reach inside the design, so the top's sign-off is OPEN on a row that begins with
-`tool:` in signoff/pending. The project's own run (`make state-loop`) measures the state loop at 5
-cycles, within the limit of 5. Every project check passes on run r09's layouts.
+Both levels are signed off. In run r10, `make signoff` from a fresh clone of commit 965af7e
+(release 1.0) with an empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for
+`brechin_mqc`, and again with `--release`. Every project check passed on that run's layouts,
+among them the state loop at 5 cycles (limit 5) on the RTL and on the signed-off netlists.
 
 ## Targets and results
 
-Figures come from run r09, `make signoff` from a clean checkout of commit 833ec88, with the top rebuilt from its ECO stage at 31b4218 (runs/index.rst
-and runs/r09_release.rst), unless the last column names another source.
+Figures come from run r10, `make signoff` from a fresh clone of commit 965af7e with an empty build
+folder (runs/index.rst and runs/r10_release.rst), unless the last column names another source.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.504 ns, top +0.414 ns, flat across both levels +0.504 ns | r09 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.099 ns, top +0.090 ns, flat +0.090 ns (fast) | r09 |
-| partition timing models | flat timing across the hierarchy | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r09 |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | r09, sign-off bench |
-| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows (`make state-loop`); proved for one engine by sby | r09, `make formal` |
-| partition outline and utilization | 2:1, 56% | 1,491.84 x 745.92 um, 56.1% | r09, `make utilization` |
-| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top) | 1,112,793 um2, 5,626,546 um2 | r09 |
-| top channels | at most 25 um | 24 um | r09 floorplan |
-| partition cells | about 13,000 | 13,377 synthesized, 18,958 placed | r09, `make cell-counts` |
-| top cells | about 11,000 | 8,029 synthesized, 13,272 placed | r09, `make cell-counts` |
-| block cells | about 63,000 placed | 61,537 synthesized, 89,104 placed (four partitions and the top) | r09, `make cell-counts` |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.043%, top 0.64% (VSS) on the workload | r09 |
-| power | | 85.57 mW on the workload at the typical corner, each partition 18.18 mW | r09 |
-| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.463 ns, 120 ps; partition 0.123 ns, 52 ps | r09 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net) 0 gates over 200 | r09 |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r09 |
-| DRC, LVS | clean | 0 and clean at both levels | r09 |
-| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks); `brechin_mqc` OPEN, 29 passed, the state-loop goal open | r09 |
+| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.504 ns (`g_engine[0].u_engine.code_context[9]` to `coded_first[5]`); top +0.414 ns (`pix_valid` to `u_front.u_input_stage.beat_row[14]`, input budget 3.5 ns); flat across both levels +0.504 ns (the partition's path) | r10 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.099 ns, top +0.090 ns, flat +0.090 ns (fast) | r10 |
+| partition timing models | flat timing across the hierarchy | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r10 |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | r10, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r10, `make formal` |
+| partition outline and utilization | 2:1, 56% | 1,491.84 x 745.92 um, 56.1% | r10, `make utilization` |
+| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top) | 1,112,793 um2, 5,626,546 um2 | r10 |
+| top channels | at most 25 um | 24 um | r10 floorplan |
+| partition cells | about 13,000 | 13,377 synthesized, 18,958 placed | r10, `make cell-counts` |
+| top cells | about 11,000 | 8,029 synthesized, 13,272 placed | r10, `make cell-counts` |
+| block cells | about 63,000 placed | 61,537 synthesized, 89,104 placed (four partitions and the top) | r10, `make cell-counts` |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.043%, top 0.64% (VSS) on the workload | r10 |
+| power | | 85.57 mW on the workload at the typical corner, each partition 18.18 mW | r10 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.463 ns, 120 ps; partition 0.123 ns, 52 ps | r10 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net) 0 gates over 200 | r10 |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r10 |
+| DRC, LVS | clean | 0 and clean at both levels | r10 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r10 |
 
 ## Cell counts
 
-Counted by `make cell-counts` on run r09's synthesized netlists and final layouts. The whole block
+Counted by `make cell-counts` on run r10's synthesized netlists and final layouts. The whole block
 is four partitions and the top. Placed cells are every standard cell of the layout except fill.
 Sign-off's `all_levels_cells` figure counts its `logic_cells` instead (the synthesized cells
-without buffers): 56,679 in run r09, the top's 7,363 and four times the partition's 12,329.
+without buffers): 56,679 in run r10, the top's 7,363 and four times the partition's 12,329.
 
 | Level | Stage | Logic | Flip-flops | Clock gates | Lockup latches | Ties | Flow buffers | Clock tree | Hold cells | Diodes | Fill | Placed (no fill) | Placed area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -70,27 +69,45 @@ Logic cells fall after placement because the mapper's buffers are removed and re
 ## Closed and open
 
 Closed: the specification and interface document, with the bound on how long a complete chunk
-waits; the reference model with its decoder; the RTL of both levels (frozen at 03617ab, with the
-unused re-initialization bits removed at 812f67a on a coverage report and a proof); the
-self-checking testbench (ten runs, all passing; coverage 99.8% of lines and 99.4% of branches;
-mutants 28 of 30 and 19 of 20 on the top, 28 of 30 and 18 of 20 on the partition); the state-loop
-monitor (`make state-loop`, seen to fail on a late write-back); the formal proofs; both levels from
-a clean checkout to GDS with scan chains, clock trees, ECO and sign-off; timing models that agree
-with flat timing on the boundary; the hand-off views of both levels with their manifest, release
-check and read-back; flat timing; the scan shift simulation on both final netlists; the reset
-X-check; the TopMetal2 spacing and strict antenna checks; cell counts and the port-register clock
-report; and the CI checks. The SDC sets no limit on clock-path slew, so no own slew script is needed
-beside sign-off's clock checks.
+waits and the first choice of a partition after reset; the reference model with its decoder; the
+RTL of both levels (frozen at 03617ab, with the unused re-initialization bits removed at 812f67a on
+a coverage report and a proof); the self-checking testbench (ten runs, all passing; coverage 99.8%
+of lines and 99.4% of branches on the top; mutants caught 28 of 30 and 19 of 20 on the top, 29 of 30
+and 19 of 20 on the partition); the state loop, measured by the project's own run on
+the RTL and the signed-off netlists and seen to fail on a late write-back; the formal proofs; both
+levels from an empty folder to GDS with scan chains, clock trees, ECO and sign-off; timing models
+that agree with flat timing on the boundary; the hand-off views of both levels with their
+manifest, release check and read-back; flat timing; the scan shift simulation on both final
+netlists; the reset X-check; the TopMetal2 spacing and strict antenna checks; cell counts and the
+port-register clock report; and the CI checks. The SDC sets no limit on clock-path slew, so no own
+slew script is needed beside sign-off's clock checks.
+
+The top's `func` constraints hold the partitions' `scan_out` pins at 0, because each partition
+gates them with `scan_en` and its timing model cannot show that. `make formal-scan-out-gate`
+proves the gate on the signed-off partition netlist. The top's flow leaves the pins free, so that
+its repair still buffers the scan nets between partitions (run r10pre, with the pins held in the
+flow too, left twelve `scan_in` pins at up to 2.05 ns of slew).
+
+Sign-off's mutant draw still counts these survivors, each now answered by a test or a decided
+proof of the project (`make formal`):
+
+| Mutant | Answer |
+| --- | --- |
+| top: SRAM wrapper read enable during a write (`~a_we` held at 1) | the kit's model then writes as before and drives the written word; proved that every bank word register loads the data of a port-A read, never of a clearing write, with no window during the clear, and that the partition's flow control keeps that rule |
+| top: chunk buffer lane compare (`fill == lane` held at 1, word 13 lane 3) | proved on one buffer against its mutant copy that every byte the packer sends is equal (k-induction); the buffer's capacity and pop rules are assumed, and of its input rules only the engine's stream rules are proved |
+| top: header compare bit (`header_colors[0]` held at 0) | proved equivalent by eqy |
+| partition: `write_qe[1]` held at 0 | proved that no estimate written back has bit 1 set |
+| partition: `pair_distance[1]` held at 0 in the re-initialization hit compare | caught by `+test=epoch` (sign-off: caught) |
+| partition: `last_served` without reset | caught by `+test=order` (sign-off: caught) |
+| partition: `~clearing` held at 0 in `free1` | proved that the term changes no re-initialization, with no window during the clear |
 
 Open:
 
 | Item | State |
 | --- | --- |
-| state-loop goal | `bench_state_loop_cycles` reads a figure from the sign-off bench, which may not reach inside the design (the sign-off rules forbid hierarchical references into it, and `bench/inside` rejected `bind` probes); `make state-loop` stands in and gives 5 (tool: row in signoff/pending), so the top's sign-off is OPEN |
-| release 1.0 | `signoff run --release` allows nothing open, so the release is not signed off while the row above stands |
-| mutant survivors, all within the bars | top: the SRAM wrapper's read enable during a write (`~a_we` held at 1; the kit's model then still writes and drives the written word, and `make formal` proves that the engine registers a read word only at the edge after a port-A read), the chunk buffer's lane compare (`fill == lane` held at 1; `make formal-mutant-chunk-lane` proves on one buffer that no byte the packer sends changes, with the buffer's own rules taken as assumptions, of which only the engine's stream rules are proved, while the miter of two packers stays undecided), the header compare bit (proved equivalent by eqy); partition: `write_qe[1]` held at 0 (`make formal` proves that no estimate written back has bit 1 set), `pair_distance[1]` held at 0 in the re-initialization hit compare, `last_served` without reset (first choice after reset, left free), `~clearing` held at 0 in `free1` (no test) |
-| timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
-| clean run | run r09's top was rebuilt from its ECO stage at 31b4218 in the same checkout, not repeated from an empty folder |
+| proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
+| testbench weaknesses | `+test=order` fails on the RTL with `+seed=2` to `+seed=5` (no filler chunk left after the region's first chunk, likely the merger's rotation sending partition 3's last filler chunk first); `+test=epoch` with Verilator's random reset values (`+verilator+rand+reset+2`) reads random counters after power-up, cause not investigated; sign-off runs seed 1, where both pass |
+| timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
 
 ## Use
@@ -98,12 +115,13 @@ Open:
 | Command | What it does |
 | --- | --- |
 | `make ci` | the CI test command: model self-test, formal proofs, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
-| `make signoff` | both levels to GDS with the ECO stage, `signoff run` at each level (the partition's beside the top's flow), then the project's own checks |
+| `make signoff` | both levels to GDS with the ECO stage, `signoff run` at each level (the partition's beside the top's flow), then the project's own checks; each step's wall time is printed |
+| `make release` | `signoff run --release` at both levels |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels with their manifest and release check, and their read-back |
 | `make model` | reference model self-test |
-| `make formal` | the engine's write-back bound, the re-initialization proof, the input stage's mutant equivalence, the proofs for the `write_qe[1]` and SRAM read-enable mutants, and the engine's stream rules that the chunk buffer proof assumes |
-| `make formal-mutant-chunk-lane` | the proof for the chunk buffer's lane mutant, which takes a few minutes and runs outside `make formal` and CI |
-| `make state-loop`, `make state-loop-late` | the sustained workload with the state-loop monitor, and the same on a copy whose write-back is one edge late, which must fail |
+| `make formal` | the engine's write-back bound, the re-initialization proof, and the proofs for the mutant survivors (input stage, chunk buffer lane, `write_qe[1]`, SRAM read enable, `free1`) with the engine's stream rules that the chunk buffer proof assumes; every proof has a bad input that must fail |
+| `make formal-scan-out-gate` | with `scan_en` at 0 every partition `scan_out` is 0, on the signed-off partition netlist |
+| `make state-loop`, `make state-loop-netlist`, `make state-loop-late` | the sustained workload with the state-loop monitor on the RTL and on both levels' signed-off netlists, and on a copy whose write-back is one edge late, which must fail |
 | `make gds-partition`, `make gds-top` | the flow of each level to GDS |
 | `make signoff-partition`, `make signoff-top` | the sign-off command at one level (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make flat-timing`, `make scan-sim-partition`, `make scan-sim-top`, `make reset-xcheck`, `make tm2-spacing`, `make antenna-strict`, `make utilization` | the project's own checks |
@@ -115,12 +133,11 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 
 ## Release
 
-Release 1.0 was prepared from run r09 at commit 31b4218: `make signoff`, `make handoff` and
-`signoff run --release` at both levels. `--release` gave SIGNOFF PASS for `mqc_partition` (30
-checks) and SIGNOFF FAIL for `brechin_mqc` (30 passed, goals failed on `bench_state_loop_cycles`,
-which has no figure from the sign-off bench), so release 1.0 is not signed off. The hand-off views,
-their manifest and the read-back come from that run, and no hand-off view names the withdrawn
-two-port 1024x32.
+Release 1.0 is commit 965af7e, which run r10 built from a fresh clone with an empty build folder:
+`make signoff`, `make handoff`, `make handoff-readback` and `make release`. `signoff run --release`
+gave SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, signoff/pending holds no row, and no
+hand-off view names the withdrawn two-port 1024x32. The commits after 965af7e change only runs/
+and the documents, so they build the same design.
 
 ## Documents
 
