@@ -88,8 +88,9 @@ proves the gate on the signed-off partition netlist. The top's flow leaves the p
 its repair still buffers the scan nets between partitions (run r10pre, with the pins held in the
 flow too, left twelve `scan_in` pins at up to 2.05 ns of slew).
 
-Sign-off's mutant draw still counts these survivors, each now answered by a test or a decided
-proof of the project (`make formal`):
+The mutant survivors of run r09 are answered by a test or a decided proof of the project
+(`make formal`). Sign-off still counts the proved ones as survivors (11 and 109 at the top, 27 and
+107 at the partition, within the bars), since its own analysis does not read these proofs.
 
 | Mutant | Answer |
 | --- | --- |
@@ -136,8 +137,9 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 Release 1.0 is commit 965af7e, which run r10 built from a fresh clone with an empty build folder:
 `make signoff`, `make handoff`, `make handoff-readback` and `make release`. `signoff run --release`
 gave SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, signoff/pending holds no row, and no
-hand-off view names the withdrawn two-port 1024x32. The commits after 965af7e change only runs/
-and the documents, so they build the same design.
+hand-off view names the withdrawn two-port 1024x32. The commits after 965af7e (d305918, which
+recorded the run, and the one that added this sentence) change only runs/, doc/ and this README, so
+they build the same design.
 
 ## Documents
 
