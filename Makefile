@@ -192,6 +192,7 @@ clean-partition:
 -include flow/top/top.mk
 include mk/ci.mk
 include mk/bench.mk
+include mk/bench_seeds.mk
 include mk/counts.mk
 include mk/handoff.mk
 include mk/formal_extra.mk

@@ -261,6 +261,12 @@ masks of a partition hold at least two complete chunks each, that partition's ch
 alternately between its two masks until one of them has none left. Beyond these rules the order
 between masks is free.
 
+While ``out_ready`` is low, the block goes on taking complete chunks from the partitions into its
+output FIFO. It holds at most 517 output words, 512 in the FIFO and five in the output stages, and
+takes a chunk only while at least five places in the FIFO are free. A chunk taken while the output
+is held back therefore has at most 512 words ahead of it, and a chunk with 513 or more words ahead
+of it was still in its partition when ``out_ready`` rose.
+
 Throughput
 ~~~~~~~~~~
 

@@ -525,6 +525,27 @@ model of the interface document. The sign-off command runs it on the RTL and on 
 there it may not reach inside the design. The state loop is internal, so its figure comes from a
 separate build of the same testbench, ``make state-loop``.
 
+Seeds and start values
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs each test once, at bench seed 1 and from Verilator's default start
+values. ``make bench-seeds`` runs every test of the sign-off bench on the RTL at bench seeds 1 to 8
+(``+seed=N``), and at seed 1 from all ones (``+verilator+rand+reset+1``) and from random start
+values at three simulator seeds (``+verilator+rand+reset+2 +verilator+seed+N``), 120 runs in all.
+It fails on any run that does not end with BENCH PASS within 300 s, and prints each run's name
+and result. ``make bench-seeds-bad`` applies a patch from the test cases that restores an earlier
+precondition of the order test to a copy of the testbench, and passes only when the same check
+then fails on order runs.
+
+A flip-flop with an asynchronous reset is modelled in the RTL by a process that acts on the falling
+edge of its reset. From a random start, a reset synchronizer's output can be low from time zero,
+so the power-up reset gives it no falling edge, and a flip-flop behind a closed clock gate keeps
+its start value (the event counters of the register block did). The silicon clears it, since the
+reset is level-sensitive. The sign-off command's gate-level models also act on a start event at
+time zero, which is why its gate simulation from random starts never showed this. The testbench
+therefore runs both clocks for three periods with both resets released before the power-up reset,
+so that every synchronized reset falls, and keeps the design's assertions off until then.
+
 State loop
 ~~~~~~~~~~
 

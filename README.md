@@ -89,8 +89,8 @@ its repair still buffers the scan nets between partitions (run r10pre, with the 
 flow too, left twelve `scan_in` pins at up to 2.05 ns of slew).
 
 The mutant survivors of run r09 are answered by a test or a decided proof of the project
-(`make formal`). Sign-off still counts the proved ones as survivors (11 and 109 at the top, 27 and
-107 at the partition, within the bars), since its own analysis does not read these proofs.
+(`make formal`). Sign-off still counts the proved ones as survivors (11, 14 and 109 at the top, 27
+and 107 at the partition, within the bars), since its own analysis does not read these proofs.
 
 | Mutant | Answer |
 | --- | --- |
@@ -107,7 +107,7 @@ Open:
 | Item | State |
 | --- | --- |
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
-| testbench weaknesses | `+test=order` fails on the RTL with `+seed=2` to `+seed=5` (no filler chunk left after the region's first chunk, likely the merger's rotation sending partition 3's last filler chunk first); `+test=epoch` with Verilator's random reset values (`+verilator+rand+reset+2`) reads random counters after power-up, cause not investigated; sign-off runs seed 1, where both pass |
+| order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
 
@@ -115,10 +115,12 @@ Open:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the CI test command: model self-test, formal proofs, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
+| `make ci` | the CI test command: model self-test, formal proofs, `make bench-seeds-bad` and `make bench-seeds`, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
 | `make signoff` | both levels to GDS with the ECO stage, `signoff run` at each level (the partition's beside the top's flow), then the project's own checks; each step's wall time is printed |
 | `make release` | `signoff run --release` at both levels |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels with their manifest and release check, and their read-back |
+| `make bench-seeds` | every test of the sign-off bench on the RTL at bench seeds 1 to 8, from all ones and from random start values at three seeds (120 runs) |
+| `make bench-seeds-bad` | the same check on a copy of the bench with the order test's release 1.0 precondition, which must fail |
 | `make model` | reference model self-test |
 | `make formal` | the engine's write-back bound, the re-initialization proof, and the proofs for the mutant survivors (input stage, chunk buffer lane, `write_qe[1]`, SRAM read enable, `free1`) with the engine's stream rules that the chunk buffer proof assumes; every proof has a bad input that must fail |
 | `make formal-scan-out-gate` | with `scan_en` at 0 every partition `scan_out` is 0, on the signed-off partition netlist |
