@@ -129,3 +129,13 @@ files it used.
      - 0
      - 0
      - 307,847 (partition), 278,561 (top), after tree and repair
+   * - :doc:`r11_release`
+     - 9d2ba28 (release 1.1)
+     - both
+     - GDS, SIGNOFF PASS at both levels, also with ``--release``; hand-off views; ``make bench-seeds`` 120 of 120
+     - +0.504 (partition), +0.414 (top)
+     - 0.00
+     - +0.099, +0.090 (fast)
+     - 0
+     - 0
+     - 307,847 (partition), 278,561 (top), after tree and repair

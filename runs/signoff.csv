@@ -8,7 +8,7 @@ brechin_mqc,exceptions,15
 brechin_mqc,hold_slack_ns,0.089535
 brechin_mqc,max_delays_ns,68.695
 brechin_mqc,period_ns,8.695
-brechin_mqc,power_mw,85.5715
+brechin_mqc,power_mw,85.5687
 brechin_mqc,setup_slack_ns,0.413588
 brechin_mqc,synth_cells,8029
 brechin_mqc,timed_endpoints,12009
@@ -21,7 +21,7 @@ mqc_partition,excepted_endpoints,0
 mqc_partition,exceptions,4
 mqc_partition,hold_slack_ns,0.099212
 mqc_partition,period_ns,8.695
-mqc_partition,power_mw,18.1795
+mqc_partition,power_mw,18.1788
 mqc_partition,setup_slack_ns,0.504041
 mqc_partition,synth_cells,13377
 mqc_partition,timed_endpoints,10898

@@ -11,46 +11,47 @@ two-port 1024x32 appears in no view that the flow reads and in no hand-off view.
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
-The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r10, whose
-layouts are the same as run r09's.
+The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r10. The
+layouts of runs r09, r10 and r11 are the same.
 
-Both levels are signed off. In run r10, `make signoff` from a fresh clone of commit 965af7e
-(release 1.0) with an empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for
+Both levels are signed off. In run r11, `make signoff` from a fresh clone of commit 9d2ba28
+(release 1.1) with an empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for
 `brechin_mqc`, and again with `--release`. Every project check passed on that run's layouts,
-among them the state loop at 5 cycles (limit 5) on the RTL and on the signed-off netlists.
+among them the state loop at 5 cycles (limit 5) on the RTL and on the signed-off netlists, and
+every bench test at eight bench seeds and from random start values (`make bench-seeds`, 120 runs).
 
 ## Targets and results
 
-Figures come from run r10, `make signoff` from a fresh clone of commit 965af7e with an empty build
-folder (runs/index.rst and runs/r10_release.rst), unless the last column names another source.
+Figures come from run r11, `make signoff` from a fresh clone of commit 9d2ba28 with an empty build
+folder (runs/index.rst and runs/r11_release.rst), unless the last column names another source.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.504 ns (`g_engine[0].u_engine.code_context[9]` to `coded_first[5]`); top +0.414 ns (`pix_valid` to `u_front.u_input_stage.beat_row[14]`, input budget 3.5 ns); flat across both levels +0.504 ns (the partition's path) | r10 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.099 ns, top +0.090 ns, flat +0.090 ns (fast) | r10 |
-| partition timing models | flat timing across the hierarchy | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r10 |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | r10, sign-off bench |
-| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r10, `make formal` |
-| partition outline and utilization | 2:1, 56% | 1,491.84 x 745.92 um, 56.1% | r10, `make utilization` |
-| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top) | 1,112,793 um2, 5,626,546 um2 | r10 |
-| top channels | at most 25 um | 24 um | r10 floorplan |
-| partition cells | about 13,000 | 13,377 synthesized, 18,958 placed | r10, `make cell-counts` |
-| top cells | about 11,000 | 8,029 synthesized, 13,272 placed | r10, `make cell-counts` |
-| block cells | about 63,000 placed | 61,537 synthesized, 89,104 placed (four partitions and the top) | r10, `make cell-counts` |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.043%, top 0.64% (VSS) on the workload | r10 |
-| power | | 85.57 mW on the workload at the typical corner, each partition 18.18 mW | r10 |
-| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.463 ns, 120 ps; partition 0.123 ns, 52 ps | r10 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net) 0 gates over 200 | r10 |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r10 |
-| DRC, LVS | clean | 0 and clean at both levels | r10 |
-| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r10 |
+| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.504 ns (`g_engine[0].u_engine.code_context[9]` to `coded_first[5]`); top +0.414 ns (`pix_valid` to `u_front.u_input_stage.beat_row[14]`, input budget 3.5 ns); flat across both levels +0.504 ns (the partition's path) | r11 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.099 ns, top +0.090 ns, flat +0.090 ns (fast) | r11 |
+| partition timing models | flat timing across the hierarchy | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r11 |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | r11, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r11, `make formal` |
+| partition outline and utilization | 2:1, 56% | 1,491.84 x 745.92 um, 56.1% | r11, `make utilization` |
+| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top) | 1,112,793 um2, 5,626,546 um2 | r11 |
+| top channels | at most 25 um | 24 um | r11 floorplan |
+| partition cells | about 13,000 | 13,377 synthesized, 18,958 placed | r11, `make cell-counts` |
+| top cells | about 11,000 | 8,029 synthesized, 13,272 placed | r11, `make cell-counts` |
+| block cells | about 63,000 placed | 61,537 synthesized, 89,104 placed (four partitions and the top) | r11, `make cell-counts` |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.043%, top 0.64% (VSS) on the workload | r11 |
+| power | | 85.57 mW on the workload at the typical corner, each partition 18.18 mW | r11 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.463 ns, 120 ps; partition 0.123 ns, 52 ps | r11 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net) 0 gates over 200 | r11 |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r11 |
+| DRC, LVS | clean | 0 and clean at both levels | r11 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r11 |
 
 ## Cell counts
 
-Counted by `make cell-counts` on run r10's synthesized netlists and final layouts. The whole block
+Counted by `make cell-counts` on run r11's synthesized netlists and final layouts. The whole block
 is four partitions and the top. Placed cells are every standard cell of the layout except fill.
 Sign-off's `all_levels_cells` figure counts its `logic_cells` instead (the synthesized cells
-without buffers): 56,679 in run r10, the top's 7,363 and four times the partition's 12,329.
+without buffers): 56,679 in run r11, the top's 7,363 and four times the partition's 12,329.
 
 | Level | Stage | Logic | Flip-flops | Clock gates | Lockup latches | Ties | Flow buffers | Clock tree | Hold cells | Diodes | Fill | Placed (no fill) | Placed area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -71,9 +72,9 @@ Logic cells fall after placement because the mapper's buffers are removed and re
 Closed: the specification and interface document, with the bound on how long a complete chunk
 waits and the first choice of a partition after reset; the reference model with its decoder; the
 RTL of both levels (frozen at 03617ab, with the unused re-initialization bits removed at 812f67a on
-a coverage report and a proof); the self-checking testbench (ten runs, all passing; coverage 99.8%
-of lines and 99.4% of branches on the top; mutants caught 28 of 30 and 19 of 20 on the top, 29 of 30
-and 19 of 20 on the partition); the state loop, measured by the project's own run on
+a coverage report and a proof); the self-checking testbench (ten runs, all passing at bench seeds 1
+to 8 and from all ones and random start values; coverage 99.8% of lines and 99.4% of branches on
+the top; mutants caught 29 of 30 and 19 of 20 on the top, 29 of 30 and 19 of 20 on the partition); the state loop, measured by the project's own run on
 the RTL and the signed-off netlists and seen to fail on a late write-back; the formal proofs; both
 levels from an empty folder to GDS with scan chains, clock trees, ECO and sign-off; timing models
 that agree with flat timing on the boundary; the hand-off views of both levels with their
@@ -89,8 +90,10 @@ its repair still buffers the scan nets between partitions (run r10pre, with the 
 flow too, left twelve `scan_in` pins at up to 2.05 ns of slew).
 
 The mutant survivors of run r09 are answered by a test or a decided proof of the project
-(`make formal`). Sign-off still counts the proved ones as survivors (11, 14 and 109 at the top, 27
-and 107 at the partition, within the bars), since its own analysis does not read these proofs.
+(`make formal`). Sign-off still counts the proved ones as survivors, since its own analysis does not
+read these proofs: 11, 14 and 109 at the top and 27 and 107 at the partition, within the bars. In
+run r11 sign-off proved 14 equivalent itself and counted 11 and 109 at the top, while its
+mutant check of the same commit without the layout (CI's) still counted 14.
 
 | Mutant | Answer |
 | --- | --- |
@@ -136,12 +139,16 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 
 ## Release
 
-Release 1.0 is commit 965af7e, which run r10 built from a fresh clone with an empty build folder:
-`make signoff`, `make handoff`, `make handoff-readback` and `make release`. `signoff run --release`
-gave SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, signoff/pending holds no row, and no
-hand-off view names the withdrawn two-port 1024x32. The commits after 965af7e (d305918, which
-recorded the run, and the one that added this sentence) change only runs/, doc/ and this README, so
-they build the same design.
+| Release | Commit | Run | Result |
+| --- | --- | --- | --- |
+| 1.0 | 965af7e | r10 | SIGNOFF PASS at both levels, also with `--release`; hand-off views |
+| 1.1 | 9d2ba28 | r11 | SIGNOFF PASS at both levels, also with `--release`; hand-off views; `make bench-seeds` 120 of 120 |
+
+Each run built its commit from a fresh clone with an empty build folder: `make signoff`,
+`make handoff`, `make handoff-readback` and `make release`. signoff/pending holds no row, and no
+hand-off view names the withdrawn two-port 1024x32. Release 1.1 changes only the testbench, its
+documents and make targets; its RTL and flow are release 1.0's, and its layouts are the same. The
+commits after 9d2ba28 change only runs/, doc/ and this README, so they build the same design.
 
 ## Documents
 
