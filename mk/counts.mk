@@ -1,32 +1,30 @@
-# standard cells of each level and of the whole block, by kind, after synthesis and in the
-# final layout; the block holds four partitions and the top
+# standard cells of each level and of the whole block, by kind, with their area, after synthesis
+# and in the final layout; the block holds four partitions and the top
+# COUNT_BUILD names the build folder whose files are read (another run's, for example), and the
+# results are written under this checkout's build folder.
 
+COUNT_BUILD ?= $(BUILD)
 COUNTS := $(BUILD)/cell_counts
-COUNT_KINDS := logic,flip_flops,clock_gates,lockup_latches,ties,flow_buffers,clock_tree,hold,diodes,fill
 
 .PHONY: cell-counts
 cell-counts:
 	@mkdir -p $(COUNTS)
+	@rm -f $(COUNTS)/levels.*
 	@status=0; \
-	for row in "mqc_partition synthesized $(PART)/synth.v" "mqc_partition final $(PART)/final.odb" \
-		"brechin_mqc synthesized $(BUILD)/brechin_mqc/synth.v" "brechin_mqc final $(BUILD)/brechin_mqc/final.odb"; do \
+	for row in "mqc_partition synthesized $(COUNT_BUILD)/mqc_partition/synth.v" \
+		"mqc_partition final $(COUNT_BUILD)/mqc_partition/final.odb" \
+		"brechin_mqc synthesized $(COUNT_BUILD)/brechin_mqc/synth.v" \
+		"brechin_mqc final $(COUNT_BUILD)/brechin_mqc/final.odb"; do \
 		set -- $$row; \
-		COUNT_LEVEL=$$1 COUNT_INPUT=$$3 COUNT_LEF=$(PART)/views/mqc_partition.lef COUNT_ROW=$(COUNTS)/$$1_$$2.csv \
+		rm -f $(COUNTS)/$$1_$$2.csv; \
+		COUNT_LEVEL=$$1 COUNT_INPUT=$$3 COUNT_VIEWS=$(COUNT_BUILD)/views \
+		COUNT_LEF=$(COUNT_BUILD)/mqc_partition/views/mqc_partition.lef COUNT_ROW=$(COUNTS)/$$1_$$2.csv \
 			$(OPENROAD) -no_init -no_splash -threads 1 -exit -log $(COUNTS)/$$1_$$2.log scripts/cell_counts.tcl > /dev/null \
-			|| { tail -3 $(COUNTS)/$$1_$$2.log; status=1; }; \
+			|| { tail -3 $(COUNTS)/$$1_$$2.log; echo "cell-counts: no count of $$1 $$2 from $$3"; status=1; }; \
 		grep -h "^cell_counts:" $(COUNTS)/$$1_$$2.log || status=1; \
 	done; \
 	[ $$status -eq 0 ] || exit 1; \
-	{ echo "level,stage,$(COUNT_KINDS),placed,placed_area_um2"; \
-	  cat $(COUNTS)/mqc_partition_synthesized.csv $(COUNTS)/mqc_partition_final.csv \
-	      $(COUNTS)/brechin_mqc_synthesized.csv $(COUNTS)/brechin_mqc_final.csv; } > $(COUNTS)/levels.csv; \
-	for stage in synthesized final; do \
-		awk -F, -v stage=$$stage '$$2 == stage { copies = ($$1 == "mqc_partition") ? 4 : 1; \
-			for (i = 3; i <= NF; i++) sum[i] += copies * $$i; n = NF } \
-			END { line = "block," stage; for (i = 3; i <= n; i++) line = line "," sum[i]; print line }' \
-			$(COUNTS)/levels.csv >> $(COUNTS)/levels.csv; \
-	done; \
-	column -s, -t $(COUNTS)/levels.csv
+	tclsh scripts/cell_table.tcl $(COUNTS)
 
 # clock insertion delay and skew at the top's port registers on the final layout, each corner
 .PHONY: port-clock
@@ -37,4 +35,19 @@ port-clock:
 			sta -no_init -threads 1 -exit scripts/port_clock.tcl > $(BUILD)/port_clock/$$corner.log 2>&1 \
 			|| { tail -3 $(BUILD)/port_clock/$$corner.log; status=1; }; \
 		cat $(BUILD)/port_clock/$$corner.txt 2>/dev/null || status=1; \
+	done; exit $$status
+
+# hold cells of each level by the path that they delay, and flow buffers by the repair that
+# inserted them, on the final layout
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(BUILD)/hold_cells
+	@status=0; for level in mqc_partition brechin_mqc; do \
+		rm -f $(BUILD)/hold_cells/$$level.txt; \
+		HOLD_LEVEL=$$level HOLD_BUILD=$(COUNT_BUILD) HOLD_OUT=$(BUILD)/hold_cells/$$level.txt \
+			$(OPENROAD) -no_init -no_splash -threads 1 -exit -log $(BUILD)/hold_cells/$$level.log \
+			scripts/hold_cells.tcl > /dev/null \
+			|| { tail -3 $(BUILD)/hold_cells/$$level.log; echo "hold-cells: no table of $$level"; status=1; }; \
+		cat $(BUILD)/hold_cells/$$level.txt 2>/dev/null || status=1; \
+		echo; \
 	done; exit $$status

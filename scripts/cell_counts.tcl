@@ -1,38 +1,8 @@
 # usage: openroad -exit scripts/cell_counts.tcl, with COUNT_LEVEL (the module), COUNT_INPUT (a
-# synthesized netlist or a placed and routed database), COUNT_LEF (the level's hardened blocks,
-# for a netlist) and COUNT_ROW (the CSV row to write)
-# Counts the standard cells of one level by kind.
-set views build/views
-set kinds {logic flip_flops clock_gates lockup_latches ties flow_buffers clock_tree hold diodes fill}
-
-proc list_file {path} {
-    set channel [open $path]
-    set lines [split [string trim [read $channel]] "\n"]
-    close $channel
-    return $lines
-}
-
-proc kind_of {name master} {
-    switch -glob -- $master {
-        sg13g2_fill_* - sg13g2_decap_* { return fill }
-        sg13g2_antennanp { return diodes }
-        sg13g2_tiehi - sg13g2_tielo { return ties }
-        sg13g2_sdf* - sg13g2_df* { return flip_flops }
-        sg13g2_dllrq* { return lockup_latches }
-        sg13g2_slgcp* - sg13g2_lgcp* { return clock_gates }
-    }
-    if {[regexp {^(clkbuf_|clkload|delaybuf_)} $name]} {
-        return clock_tree
-    }
-    if {[regexp {^hold} $name]} {
-        return hold
-    }
-    # Yosys names its own cells _N_, so a buffer or inverter with another name came from the flow
-    if {[regexp {^sg13g2_(buf|inv)_} $master] && ![string match _* $name]} {
-        return flow_buffers
-    }
-    return logic
-}
+# synthesized netlist or a placed and routed database), COUNT_VIEWS (the kit's views of the run),
+# COUNT_LEF (the level's hardened blocks, for a netlist) and COUNT_ROW (the CSV row to write)
+# Counts the standard cells of one level by kind, with their placed area.
+source [file join [file dirname [info script]] cell_kinds.tcl]
 
 proc count_block {} {
     global kinds
@@ -40,16 +10,14 @@ proc count_block {} {
         set count($kind) 0
         set area($kind) 0.0
     }
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} {
             continue
         }
         set kind [kind_of [$inst getName] [$master getName]]
         incr count($kind)
-        set area($kind) [expr {$area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set area($kind) [expr {$area($kind) + [cell_area $inst]}]
     }
     return [list [array get count] [array get area]]
 }
@@ -57,17 +25,22 @@ proc count_block {} {
 set level $::env(COUNT_LEVEL)
 set input $::env(COUNT_INPUT)
 if {![file isfile $input]} {
-    error "cell_counts: missing $input"
+    puts stderr "cell_counts: missing $input"
+    exit 1
 }
 if {[file extension $input] eq ".odb"} {
     set stage final
     read_db $input
 } else {
     set stage synthesized
-    foreach lef [list_file $views/lef.list] {
+    foreach lef [view_files $::env(COUNT_VIEWS) lef.list] {
         read_lef $lef
     }
     foreach lef [expr {[info exists ::env(COUNT_LEF)] ? $::env(COUNT_LEF) : ""}] {
+        if {![file isfile $lef]} {
+            puts stderr "cell_counts: missing $lef"
+            exit 1
+        }
         read_lef $lef
     }
     read_verilog $input
@@ -75,6 +48,7 @@ if {[file extension $input] eq ".odb"} {
 }
 lassign [count_block] counts areas
 
+# counts, then the placed total, then the area of each kind
 set placed 0
 set placed_area 0.0
 set line [list $level $stage]
@@ -86,6 +60,9 @@ foreach kind $kinds {
     }
 }
 lappend line $placed [format %.0f $placed_area]
+foreach kind $kinds {
+    lappend line [format %.0f [dict get $areas $kind]]
+}
 set channel [open $::env(COUNT_ROW) w]
 puts $channel [join $line ,]
 close $channel
