@@ -90,7 +90,7 @@ $(eval $(call part_stage,floorplan,synth,$(PART)/synth.v))
 $(eval $(call part_stage,pins,floorplan,$(PART)/floorplan.odb))
 $(eval $(call part_stage,pdn,pins,$(PART)/pins.odb))
 $(eval $(call part_stage,place_global,pdn,$(PART)/pdn.odb))
-$(eval $(call part_stage,place_detail,place_global,$(PART)/place_global.odb))
+$(eval $(call part_stage,place_detail,place_global,$(PART)/place_global.odb,flow/share_ties.tcl flow/tie_reach.tcl flow/tie_rule.tcl))
 $(eval $(call part_stage,cts,place_detail,$(PART)/place_detail.odb))
 $(eval $(call part_stage,route_global,cts,$(PART)/cts.odb))
 $(eval $(call part_stage,route_detail,route_global,$(PART)/route_global.odb,flow/partition/antenna_diodes.tcl))
@@ -176,13 +176,39 @@ check-floorplan: $(PART)/place_detail.odb
 		scripts/check_floorplan.tcl > /dev/null || status=$$?; \
 	grep -E "^(FAIL|SKIP)|^check_floorplan:" $(PART)/check_floorplan.log; exit $$status
 
+# The shared-tie rule of the specification's floorplan section on both levels' final layouts,
+# and on a copy of the placed partition that breaks it, which must fail.
+TIE_RULE_ENV := TIE_RULE="8 9.2 100" TIE_LIBS="$$(cat $(VIEWS)/lib_slow.list)"
+.PHONY: check-ties check-ties-bad
+check-ties: $(PART)/final.odb $(BUILD)/brechin_mqc/final.odb
+	@mkdir -p $(BUILD)/check_ties
+	@status=0; for database in $^; do \
+		log=$(BUILD)/check_ties/$$(basename $$(dirname $$database)).log; \
+		CHECK_DB=$$database $(TIE_RULE_ENV) $(OPENROAD) -no_init -no_splash -exit -log $$log \
+			scripts/check_ties_db.tcl > /dev/null || status=1; \
+		grep -E "^(PASS|FAIL)|^check_ties:" $$log | cut -c1-300; \
+		grep -q "^check_ties: .*, 0 failed" $$log || status=1; \
+	done; exit $$status
+
+check-ties-bad: $(PART)/place_detail.odb
+	@mkdir -p $(BUILD)/check_ties
+	BREAK_DB=$< BREAK_OUT=$(BUILD)/check_ties/broken.odb $(OPENROAD) -no_init -no_splash -exit \
+		-log $(BUILD)/check_ties/break.log tests/cases/break_ties.tcl > /dev/null
+	@grep "^break_ties:" $(BUILD)/check_ties/break.log
+	@CHECK_DB=$(BUILD)/check_ties/broken.odb $(TIE_RULE_ENV) $(OPENROAD) -no_init -no_splash -exit \
+		-log $(BUILD)/check_ties/broken.log scripts/check_ties_db.tcl > /dev/null \
+		&& { echo "check-ties-bad: the check passed a layout that breaks the rule"; exit 1; } || true
+	@grep -c "^FAIL  ties" $(BUILD)/check_ties/broken.log | grep -qx 2 \
+		|| { echo "check-ties-bad: expected a fanout and a distance failure"; cat $(BUILD)/check_ties/broken.log | grep -E "^(PASS|FAIL)"; exit 1; }
+	@echo "check-ties-bad: the broken copy fails on fanout and on distance, as it must"
+
 early-partition: $(PART)/place_detail.odb
 	$(SIGNOFF) run signoff/mqc_partition.toml --early $< --out $(BUILD)/signoff-early/mqc_partition
 
 ci-partition: $(PART)/place_detail.odb
 	@if grep -E "\[(WARNING|ERROR) STA-" $(PART)/floorplan.log $(PART)/place_global.log $(PART)/place_detail.log; then \
 		echo "ci-partition: the constraints raised the warnings above"; exit 1; fi
-	$(MAKE) check-floorplan early-partition
+	$(MAKE) check-floorplan check-ties-bad early-partition
 
 clean-partition:
 	rm -rf $(PART)/stamps $(PART)/*.odb $(PART)/*.log $(PART)/*.time $(PART)/*.rpt $(PART)/synth.* \

@@ -4,13 +4,14 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/mq
 source flow/partition/settings.tcl
 
 set target_utilization 0.56
-set utilization_tolerance 0.02
+set utilization_ceiling 0.569
 set target_corridor 40.0
 set corridor_tolerance 5.0
 set min_pin_keepout 5.0
 set target_signal_top Metal5
 set target_grid_layers {Metal5 TopMetal1}
 set target_chains 4
+set target_tie_rule {8 9.2 100.0}
 
 set failures 0
 set skipped 0
@@ -86,9 +87,9 @@ judge [expr {$signal_top eq $target_signal_top && $clock_top eq $target_signal_t
 # utilization over the core less the memory footprints
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set measured [expr {$cell_area / ($core_area - $memory_area)}]
-judge [expr {abs($measured - $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% (target %.0f%% +/- %.0f points; %.0f um2 of cells, %.0f um2 of core less %.0f um2 of memories)" \
-        [expr {100 * $measured}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}] \
+judge [expr {round(1000 * $measured) >= round(1000 * $target_utilization) && round(1000 * $measured) <= round(1000 * $utilization_ceiling)}] utilization \
+    [format "%.1f%% (%.1f%% to %.1f%%; %.0f um2 of cells, %.0f um2 of core less %.0f um2 of memories)" \
+        [expr {100 * $measured}] [expr {100 * $target_utilization}] [expr {100 * $utilization_ceiling}] \
         $cell_area $core_area $memory_area]
 set width [um [$die dx]]
 set height [um [$die dy]]
@@ -390,6 +391,18 @@ if {$scan_chains == 0} {
     set on_chains [llength [lsort -unique $chained]]
     judge [expr {$on_chains == $flops}] scan "$on_chains of $flops flops on the chains"
 }
+
+# shared tie cells, held to the specification's rule whatever the flow's settings say
+set flow_tie_rule [list $tie_fanout $tie_um_per_ff $tie_block_distance]
+judge [expr {$flow_tie_rule == $target_tie_rule}] settings \
+    "tie sharing: fanout and distances $flow_tie_rule (targets $target_tie_rule)"
+lassign $target_tie_rule tie_fanout tie_um_per_ff tie_block_distance
+set channel [open build/views/lib_slow.list]
+foreach lib [split [string trim [read $channel]] "\n"] {
+    read_liberty $lib
+}
+close $channel
+source scripts/check_ties.tcl
 
 puts [format "check_floorplan: %s, %d failed, %d skipped" $database $failures $skipped]
 exit [expr {$failures ? 1 : 0}]

@@ -1,5 +1,10 @@
 source flow/partition/setup.tcl
 read_db $build/place_global.odb
+
+# One tie cell for each group of nearby tied pins, before timing is loaded. Run in the global
+# placement's session, after scan stitching, the edits stopped repair_design (signal 11).
+source flow/share_ties.tcl
+
 read_constraints
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,6 +16,13 @@ repair_timing -setup -setup_margin 0.3
 
 detailed_placement
 optimize_mirroring
+
+# loads that legalization left beyond their tie's reach, in rounds until none is left
+for {set round 0} {$round < 4} {incr round} {
+    source flow/tie_reach.tcl
+    if {[llength $reach_far] == 0} break
+    detailed_placement
+}
 if {[catch {check_placement -verbose} message]} {
     error "place_detail: illegal placement: $message"
 }

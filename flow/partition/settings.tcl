@@ -3,6 +3,7 @@ set memory_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set utilization 0.56
 set aspect_ratio 2.0
 set corridor_width 40.0
+set side_keepout 4.0
 
 # routing
 set signal_layers Metal2-Metal5
@@ -13,6 +14,11 @@ set supply_pin_layer TopMetal1
 
 # scan
 set scan_chains 4
+
+# shared tie cells, derived in the specification's floorplan section
+set tie_fanout 8
+set tie_um_per_ff 9.2
+set tie_block_distance 100.0
 
 # cells the repair and the tree must leave alone
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}

@@ -130,3 +130,8 @@ proc report_stage {stage} {
             [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
     }
 }
+
+# shared tie cells, derived in the specification's floorplan section
+set tie_fanout 8
+set tie_um_per_ff 9.2
+set tie_block_distance 100.0

@@ -10,7 +10,7 @@ set_top_layers
 remove_buffers
 buffer_ports -inputs -outputs
 
-# a tie cell beside every tied pin, so no tie net runs along the spine
+# a tie cell for every tied pin, shared by nearby pins once they are placed
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
@@ -26,6 +26,9 @@ global_placement -density 0.55 -timing_driven -skip_io -pad_left 1 -pad_right 1
 set scan_chain_clocks {clk clk clk clk reg_clk}
 set scan_chain_end scan_in_loads
 source flow/scan/stitch.tcl
+
+# one tie cell for each group of nearby tied pins
+source flow/share_ties.tcl
 write_db $build/place_global.odb
 
 # Electrical repair sees scan enable and test mode only once they are free of the functional
@@ -35,9 +38,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 
-# detailed placement
+# detailed placement, and a tie of their own for loads that it left beyond their tie's reach
 detailed_placement
 optimize_mirroring
+for {set round 0} {$round < 4} {incr round} {
+    source flow/tie_reach.tcl
+    if {[llength $reach_far] == 0} break
+    detailed_placement
+}
 check_placement -verbose
 write_db $build/place.odb
 write_verilog $build/place.v

@@ -80,7 +80,7 @@ $(eval $(call top_stage,floorplan,$(TOP)/stamps/synth.sha $(PART_VIEWS_STAMP),\
 	$(TOP)/synth.v $(PART_VIEWS_TARGET),flow/scan/replace.tcl))
 $(eval $(call top_stage,pins,$(TOP)/stamps/floorplan.sha,$(TOP)/floorplan.odb))
 $(eval $(call top_stage,pdn,$(TOP)/stamps/pins.sha,$(TOP)/pins.odb))
-$(eval $(call top_stage,place,$(TOP)/stamps/pdn.sha,$(TOP)/pdn.odb,flow/scan/stitch.tcl $(TOP_SDC)))
+$(eval $(call top_stage,place,$(TOP)/stamps/pdn.sha,$(TOP)/pdn.odb,flow/scan/stitch.tcl flow/share_ties.tcl flow/tie_reach.tcl flow/tie_rule.tcl $(TOP_SDC)))
 $(eval $(call top_stage,cts,$(TOP)/stamps/place.sha,$(TOP)/place.odb,$(TOP_SDC)))
 $(eval $(call top_stage,repair,$(TOP)/stamps/cts.sha,$(TOP)/cts.odb,$(TOP_SDC)))
 $(eval $(call top_stage,route_global,$(TOP)/stamps/repair.sha,$(TOP)/repair.odb,$(TOP_SDC)))
