@@ -121,3 +121,69 @@ design, and the test or run that covers it. Bench runs are named by their plusar
      - Continuous raster packing across rows, with the upper pixel of the last beat ignored when
        the pixel count is odd. This must be confirmed with the classifier's owner.
      - ``test=widths``
+
+Release 2.0 changed the floorplan at both levels and the tie cells. The change plan was reviewed
+in the same way from the requirements and the specification's floorplan and power sections, with
+the plan's figures recomputed and the plan's own trial layouts routed again. A1 to A5 came from
+that review, and A6 from the trial runs that followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - A1
+     - serious
+     - The partition's strips between the outer SRAMs and the core edge narrow from about 38 to
+       26 um, just over the 24 um at which a strip is blocked whole. They keep 21.9 um of rows,
+       which the placer fills to 50-55% (release 1.1: 0 to 28%), and a TopMetal1 strap pair takes
+       8 um of their upright tracks. Global route gave 1,158 overflows (Metal5 660, Metal4 321).
+     - Global placement fills the strips to 30% at most (a partial placement blockage). Blocking
+       them whole also routed, at 0.3 ns worse setup before repair.
+     - run r12a, global route of the partition
+   * - A2
+     - serious
+     - The middle TopMetal1 pair runs under the 103 ports at the corridor's mouth (x 721.92 to
+       746.40 um), and its via stacks to the rails take upright tracks that the port wires need:
+       two overflows at y 504 to 511 um in every partition variant.
+     - The middle pair's via stacks within 20 um below the corridor are left out. The rails there
+       belong to full-width rows that the other straps feed.
+     - run r12a, 0 overflows; ``signoff`` power grid check
+   * - A3
+     - serious
+     - A spine at 45% of its rows (70 rows, 267.12 um) overflowed 149 times at global route, 87 of
+       them below the line buffer, where the rows are 40 um tall (73 um in release 1.1) and also
+       serve the west edge pins. At 40% (75 rows) 36 overflows remained at the upper partitions'
+       corridors, 36 um from the line-buffer SRAM (48 um in release 1.1).
+     - The spine is sized for its cells at 40%. The top SRAMs stand at the die edges, and the upper
+       row is aligned to the router's tiles (A6).
+     - runs r12a, r12b and r12c, global route of the top
+   * - A4
+     - minor
+     - Nothing held the tie distance after legalization. Loads ended up to 113 um from their tie
+       in the partition and 45 um at the top, against 30 um. A ``part_id`` tie cannot stand within
+       30 um of its pin, since the fan-out strip in front of the corridor is 30 um deep.
+     - A second pass after detailed placement moves each load beyond its distance to a nearer tie
+       with a free load, or gives it a new tie on the nearest free site, in up to four rounds.
+       Partition pins have a distance of their own (100 um). CI's floorplan check and
+       ``make check-ties`` check every tie net.
+     - run r12e; ``make check-ties``, ``make check-ties-bad``
+   * - A5
+     - minor
+     - The plan derived one distance from a smallest tied pin of 3.1 fF. The slow-corner Liberty
+       gives 2.62 fF for ``B_BIST_BM`` and 2.85 fF for a flip-flop's D pin at the top, and Metal3
+       (0.183 fF/um) is worse than Metal2.
+     - The distance is derived per pin from its Liberty capacitance and Metal3's wire capacitance:
+       9.2 um per fF.
+     - run r12e; ``make check-ties``
+   * - A6
+     - serious
+     - The upper partitions' port edge fell 0.54 um into a 7.2 um routing tile (release 1.1: 5.82
+       um), which left the tile no track outside the partition. The ports there drew 22 to 40
+       overflows, and still 22 with the edge 2.64 um in.
+     - The upper row moves up a track at a time until its edge lies 4.5 um into its tile.
+     - runs r12b and r12c, global route of the top with 0 overflows

@@ -466,7 +466,9 @@ Floorplan
 ---------
 
 Utilization is the placed standard-cell area, with scan flip-flops and before the clock tree, over
-the core area less the SRAM footprints.
+the core area less the SRAM footprints. The outlines below are release 2.0's, fixed at 56% from the
+cell area that is left once the tie cells are shared. Release 1.1's were 1,491.84 x 745.92 um and
+3,055.68 x 1,841.34 um.
 
 .. list-table::
    :header-rows: 1
@@ -475,20 +477,77 @@ the core area less the SRAM footprints.
      - Outline
      - Derivation
    * - ``mqc_partition``
-     - 1,491.84 x 745.92 um
-     - 277,700 um2 of cells (242,658 um2 of logic with scan flip-flops, 22,905 um2 of ties and 5%
-       for buffers) at 56% over the core less 602,600 um2 of four SRAMs, at a 2:1 aspect ratio
+     - 1,468.32 x 734.16 um (1,077,981 um2)
+     - 257,855 um2 of cells (240,464 um2 of logic with scan flip-flops, 5.4% for port and repair
+       buffers, and 607 shared tie cells) at 56% over the core less 602,601 um2 of four SRAMs,
+       at a 2:1 aspect ratio
    * - ``brechin_mqc``
-     - 3,055.68 x 1,841.34 um
-     - two partitions and three 24 um channels wide, two partitions, a 301 um spine and two 24 um
-       channels tall
+     - 3,008.64 x 1,806.90 um (5,436,312 um2)
+     - two partitions and three 24 um channels wide, two partitions, a 290.22 um spine and two
+       channels of 24 and 24.36 um tall
+
+The partition's floorplan script finds the tallest die on the snapping grid (1.68 um in y and
+3.36 um in x, so that a mirrored copy keeps the top's track grid) whose core, less the SRAMs, holds
+the estimated cell area at 56% or more. The core keeps a 2.52 um margin, with rows of 3.78 um and
+sites of 0.48 um. The buffer allowance and the tie count per pin were measured at detailed
+placement in run r12e. The lower bounds, two SRAMs of 685.49 um side by side with the 40 um
+corridor (708.01 um tall) and two SRAM rows with a 200 um channel, do not bind. Run r12e measured
+56.1% at detailed placement, within the 56.0% to 56.9% that ``make utilization`` and the CI
+floorplan check require. One grid step lower (732.48 um, 56.5%) left three SRAM inputs beyond
+their tie distance in the crowded corners beside the SRAMs.
 
 A partition's SRAMs form two rows. The north row (bank 0 of each engine, orientation R0) is flush
 with the north core edge and the south row (bank 1, orientation MX) with the south edge, so every
 SRAM pin edge faces the central channel, where the engines' logic is placed. Engine 0 owns the
 western pair and engine 1 the eastern pair. The ports enter through a corridor of 40 um between the
 north SRAMs, on Metal2 and Metal4 at one-track spacing. The corridor has no rows, because cells and
-supply vias in it left the port wires no room.
+supply vias in it left the port wires no room. The strips of about 22 um of rows between the outer
+SRAMs and the core edge reach the channel only along their own length, so global placement fills
+them to 30% at most. Filled like the channel, they overflowed global route (1,158 overflows in run
+r12a).
+
+Tie cells
+~~~~~~~~~
+
+Every flip-flop without a reset needs a tie cell on its reset pin, because the kit has no scan
+flip-flop without one, and every unused SRAM input is tied (BIST inputs, port A's data and mask,
+port B's read enable, the delay selects). In release 1.1 each tied pin had a tie cell of its own:
+3,156 in a partition (8.2% of its cell area) and 1,672 at the top. A tie cell now serves a group of
+nearby pins of one kind. The flow forms the groups after global placement, places each tie at the
+median of its group, outside any keep-out, and gives any load that legalization leaves out of reach
+a nearer tie after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Derivation
+   * - fanout
+     - 8 pins
+     - Liberty's default fanout limit, which sign-off applies to every driver. The SDC sets none.
+   * - distance from the tie to a pin
+     - 9.2 um for each fF of the pin's input capacitance (slow corner)
+     - A neighbour's edge couples into the tie net through its wire's side capacitance, 53% of a
+       Metal2 or Metal3 wire's 0.17 to 0.18 fF/um. To keep such a glitch below a third of the
+       supply, the wire may hold at most 1.69 times the pins' capacitance, which a star of branches
+       meets when each branch is at most 1.69 / 0.183 = 9.2 um per fF of its pin. The tie's output
+       device is about ``sg13g2_inv_1``'s (4.3 kohm at the slow corner), so the net settles again
+       within about 0.3 ns.
+   * - distance to a partition pin (top)
+     - 100 um
+     - The partition's pins sit behind the 30 um fan-out strip in front of its corridor, and carry
+       the partition's own wire (49 fF on ``part_id[1]`` in its timing view).
+
+A flip-flop reset pin (4.8 fF) may lie 44 um from its tie, an SRAM input 24 to 130 um. Antenna
+diodes have no gate and no distance. In run r12e a partition's 3,156 tied pins share 604 tie cells
+and the top's 1,672 share 378. The flip-flops are ``sg13g2_sdfrbpq``, which has no inverted output,
+so no flip-flop carries an unused Q_N. CI's floorplan check and ``make check-ties`` hold every tie
+net to the rule, and ``make check-ties-bad`` shows the check failing on a copy with one tie net of
+14 pins and one tie moved 200 um.
+
+Top
+~~~
 
 At the top the lower row of partitions (0 and 1) is placed R0 and the upper row (2 and 3) MX, so
 that every partition's ports face the spine. The line buffer SRAM and the input stage lie at the
@@ -496,21 +555,37 @@ west end of the spine, the register block in the middle, and the merger and outp
 east end. The register port's pins are on the south edge in three groups, each below a vertical
 channel, and each 24 um channel has 50 Metal2 and 50 Metal4 tracks for its 27 wires.
 
-The spine's height is set by the two top SRAMs along its upper edge. Each SRAM is 219.77 um tall
-and blocks Metal1 to Metal4, so the nets that pass it cross below it on Metal3. Run r06 had 121 nets
-crossing under the line-buffer SRAM and 84 under the FIFO's. At one Metal3 track of 0.42 um each,
-with 70% of the tracks left after the global-route adjustment, they need a band of 73 um below the
-5 um halo. Metal5 over the SRAMs, cut by their supply straps every 20 um, is kept in reserve. The
-spine thus needs 297.4 um, which rounds up to 79 rows of 3.78 um, and 301.14 um with a 1 um gap on
-each side. The top's 197,000 um2 of synthesized cells do not set it, since the bands below the SRAMs
-were filled to 27% and 30% in run r06. The top floorplan script computes the height from the same
-quantities.
+Both top SRAMs sit along the spine's upper edge, a 5 um halo from the die edge, with their pins
+facing down into the logic. Each SRAM blocks Metal1 to Metal4 only, so the nets that pass it run
+over it on Metal5, between the SRAM grid's straps (2 um wide, 3 um apart, on a 20 um pitch, which
+leaves about 270 tracks over an SRAM). Release 1.1 kept a 73 um band below the SRAMs for 121 nets
+on Metal3 instead. Without that band the spine is set by its cells, not by the SRAMs (219.77 um tall
+with the halo 224.77 um). The spine's cells as placed are estimated at 210,311 um2 (the synthesized
+netlist with scan flip-flops, 5% for buffers, and the shared ties). At 40% of the spine's rows, with
+the SRAMs, their halo and the four 30 um fan-out strips in front of the partitions' corridors kept
+out, they need 282.05 um, so 75 rows of 3.78 um. At 45% (70 rows) the 40 um of rows below the SRAMs,
+which also hold the input stage and serve the west and east edge pins, were 66% full after repair,
+and global route overflowed below the line buffer (run r12a).
+
+The global router works in 7.2 um tiles from the die origin. A partition edge less than 4.5 um into
+its tile leaves that tile no track outside the partition, and the ports there cannot be reached, so
+the upper row moves up a track at a time until its edge is 4.5 um in (runs r12b and r12c overflowed
+at the upper corridors with the edge 0.54 and 2.64 um in). With a 1 um gap on each side of the rows
+the spine is 290.22 um tall. The SRAMs stand at the die edges rather than in line with the
+partitions, which leaves 55 um between each SRAM and the upper partition's ports beside it.
 
 Power
 -----
 
 The partition grid has Metal1 rails, Metal5 horizontal straps that also cross the SRAMs' Metal4
-supply pins, and TopMetal1 vertical straps, which are its supply pins. The top adds TopMetal1 straps
+supply pins, and TopMetal1 vertical straps, which are its supply pins. The TopMetal1 straps come in
+VDD and VSS pairs, 4 um wide and 6 um apart, on a pitch of about 60 um (60.065 um in release 2.0).
+The pitch is chosen so that one pair lies in the middle, in the 40 um gap between the southern
+SRAMs, and one in each strip between an outer SRAM and the core edge, since the short rows there
+reach no other strap. Below the corridor the middle pair's via stacks to the rails are left out for
+20 um, because the port wires need every Metal2 and Metal4 track there (global route overflowed at
+the corridor's mouth in run r12a). Those rails belong to full-width rows that the other straps
+feed. The top adds TopMetal1 straps
 in the spine and channels and TopMetal2 horizontal straps over the whole die, joined to the
 partitions' TopMetal1 pins by vias. TopMetal2 carries only power. Its straps are 10 um wide, with
 VDD and VSS 5 um apart in pairs on a 100 um pitch, which keeps the 5 um spacing that the kit

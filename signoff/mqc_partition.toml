@@ -49,3 +49,9 @@ reason = "lockup latches at the ends of the scan chains, open while clk is low"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the port belongs to the partition's test interface; the top re-times the partition's reset, so no cell inside reads test mode"
+
+# release 2.0's fixed outline, 1,468.32 x 734.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 1077900
+max = 1078000

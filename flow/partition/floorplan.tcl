@@ -22,11 +22,15 @@ repair_tie_fanout -separation $tie_separation [get_lib_pins */sg13g2_tiehi/L_HI]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# placed area: the netlist with scan flops and ties, and an allowance for
-# port and repair buffers (5% of the rest, as measured at the first placement)
-set repair_allowance 0.05
+# Placed area: the netlist with scan flops, an allowance for port and repair buffers, and the
+# shared tie cells. Here every tied pin still has a tie of its own. Both figures were measured
+# at detailed placement in run r12e: buffers added 5.4% to the rest, and placement shared the
+# ties at 5.2 pins a tie.
+set repair_allowance 0.054
+set pins_per_tie 5.2
 set cell_area 0.0
 set tie_area 0.0
+set tied_pins 0
 set memories {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -40,6 +44,11 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match sg13g2_tie* [$master getName]]} {
         set tie_area [expr {$tie_area + $area}]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                incr tied_pins [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+            }
+        }
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -51,43 +60,63 @@ set memory [[lindex $memories 0] getMaster]
 set memory_width [expr {double([$memory getWidth]) / $dbu}]
 set memory_height [expr {double([$memory getHeight]) / $dbu}]
 set memory_area [expr {4 * $memory_width * $memory_height}]
-set placed_area [expr {$cell_area * (1 + $repair_allowance) + $tie_area}]
-puts [format "floorplan: %d cells, %.0f um2 of logic with scan flops, %.0f um2 of ties, %.0f um2 placed with %.0f%% for buffers, memories %.0f um2" \
-    [expr {[llength [$block getInsts]] - 4}] $cell_area $tie_area $placed_area [expr {100 * $repair_allowance}] $memory_area]
+set tie_cell_area [expr {[[[ord::get_db] findMaster sg13g2_tiehi] getWidth] * [[[ord::get_db] findMaster sg13g2_tiehi] getHeight] / double($dbu * $dbu)}]
+set shared_tie_area [expr {ceil($tied_pins / $pins_per_tie) * $tie_cell_area}]
+set placed_area [expr {$cell_area * (1 + $repair_allowance) + $shared_tie_area}]
+puts [format "floorplan: %d cells, %.0f um2 of logic with scan flops, %d tied pins (%.0f um2 of ties, %.0f shared), %.0f um2 placed with %.1f%% for buffers, memories %.0f um2" \
+    [expr {[llength [$block getInsts]] - 4}] $cell_area $tied_pins $tie_area $shared_tie_area $placed_area \
+    [expr {100 * $repair_allowance}] $memory_area]
 
-# outline: 2:1 die whose core, less the memories, holds the cells at the target utilization
+# Outline: the tallest 2:1 die on the snapping grid whose core, less the memories, holds the
+# cells at the target utilization or above. The die snaps to 1.68 um in y and 3.36 um in x,
+# so a mirrored copy keeps the top's track grid. The core rows start and end inside a 2.52 um
+# margin.
 set margin 2.52
-set core_target [expr {$placed_area / $utilization + $memory_area}]
-set a $aspect_ratio
-set die_height [expr {(2 * $margin * ($a + 1) + sqrt(pow(2 * $margin * ($a + 1), 2) - 4 * $a * (4 * $margin * $margin - $core_target))) / (2 * $a)}]
+set row_height 3.78
+set site_width 0.48
+proc core_box {height} {
+    global aspect_ratio margin row_height site_width
+    set width [expr {$aspect_ratio * $height}]
+    set bottom [expr {ceil($margin / $row_height) * $row_height}]
+    set rows [expr {int(($height - $bottom - $margin) / $row_height + 1e-6)}]
+    set left [expr {floor($margin / $site_width) * $site_width}]
+    set right [expr {$left + floor(($width - 2 * $left) / $site_width + 1e-6) * $site_width}]
+    return [list $left $bottom $right [expr {$bottom + $rows * $row_height}]]
+}
+proc free_area {height} {
+    global memory_area
+    lassign [core_box $height] left bottom right top
+    return [expr {($right - $left) * ($top - $bottom) - $memory_area}]
+}
 
 # two memory columns with the corridor between them, and two rows with a channel
 set min_channel 200.0
 set min_width [expr {2 * $memory_width + $corridor_width + 2 * $margin}]
-set min_height [expr {2 * $memory_height + $min_channel + 2 * $margin}]
-set die_height [expr {max($die_height, $min_height, $min_width / $a)}]
-
-# the die snaps to 1.68 um in y and 3.36 um in x, so a mirrored copy keeps the top's track grid
-set die_height [expr {ceil($die_height / 1.68 - 1e-6) * 1.68}]
-
-# The outline was fixed at RTL freeze at 1,491.84 x 745.92 um, which the top's floorplan and the
-# die-area limit take as given. The derivation above only checks that the cells still fit it.
-set frozen_height 745.92
-if {$die_height > $frozen_height + 1e-6} {
-    error [format "floorplan: the cells need a die %.2f um tall, over the frozen %.2f um" $die_height $frozen_height]
+set min_height [expr {max(2 * $memory_height + $min_channel + 2 * $margin, $min_width / $aspect_ratio)}]
+set height_step 1.68
+set die_height [expr {ceil($min_height / $height_step - 1e-6) * $height_step}]
+while {$placed_area / [free_area [expr {$die_height + $height_step}]] >= $utilization} {
+    set die_height [expr {$die_height + $height_step}]
 }
-puts [format "floorplan: %.2f um tall at the target utilization, frozen outline %.2f um" $die_height $frozen_height]
+puts [format "floorplan: %.2f um tall at %.1f%% utilization, the lower bound %.2f um" \
+    $die_height [expr {100 * $placed_area / [free_area $die_height]}] $min_height]
+
+# The outline was fixed for release 2.0 at 734.16 um tall, which the top's floorplan and the
+# die-area goal take as given. The derivation above only checks that the cells still fit it.
+set frozen_height 734.16
+if {abs($die_height - $frozen_height) > 1e-6} {
+    puts [format "floorplan: the derivation gives %.2f um, not the frozen %.2f um" $die_height $frozen_height]
+}
+if {$placed_area / [free_area $frozen_height] > $utilization + 0.009} {
+    error [format "floorplan: %.1f%% utilization in the frozen outline, over %.1f%%" \
+        [expr {100 * $placed_area / [free_area $frozen_height]}] [expr {100 * ($utilization + 0.009)}]]
+}
 set die_height $frozen_height
-set die_width [expr {$a * $die_height}]
-set row_height 3.78
-set site_width 0.48
-set core_bottom [expr {ceil($margin / $row_height) * $row_height}]
-set rows [expr {int(($die_height - $core_bottom - $margin) / $row_height)}]
-set core_top [expr {$core_bottom + $rows * $row_height}]
-set core_left [expr {floor($margin / $site_width) * $site_width}]
-set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, target %.0f um2 of core" \
-    $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $core_target]
+set die_width [expr {$aspect_ratio * $die_height}]
+lassign [core_box $die_height] core_left core_bottom core_right core_top
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% estimated utilization" \
+    $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] \
+    [expr {100 * $placed_area / [free_area $die_height]}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -128,8 +157,8 @@ if {[array size placed] != 4} {
 # edge too narrow for useful rows is blocked whole; no memory keep-out reaches
 # into the corridor between the northern memories
 set pin_keepout 6.0
-set side_keepout 4.0
 set min_strip 20.0
+set strip_density 30
 proc keepout {x1 y1 x2 y2} {
     global block dbu
     return [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -153,6 +182,15 @@ foreach key [array names placed] {
         keepout [expr {min($outer, $inner)}] [expr {$y1 - $pin_keepout}] [expr {max($outer, $inner)}] $core_top
     } else {
         keepout [expr {min($outer, $inner)}] $core_bottom [expr {max($outer, $inner)}] [expr {$y2 + $pin_keepout}]
+    }
+
+    # the outer strip beside the memory reaches the channel only along its own length
+    if {$outer != $core_left && $outer != $core_right} {
+        set strip_x1 [expr {$engine == 0 ? $core_left : $outer}]
+        set strip_x2 [expr {$engine == 0 ? $outer : $core_right}]
+        set strip_y1 [expr {$bank == 0 ? $y1 - $pin_keepout : $core_bottom}]
+        set strip_y2 [expr {$bank == 0 ? $core_top : $y2 + $pin_keepout}]
+        create_blockage -region [list $strip_x1 $strip_y1 $strip_x2 $strip_y2] -max_density $strip_density
     }
 }
 

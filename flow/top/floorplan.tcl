@@ -50,19 +50,70 @@ set track_x 0.48
 set track_y 0.42
 set row_height 3.78
 
-# Spine height. Both top SRAMs sit along the spine's upper edge, and below each one a band
-# carries the nets that pass it, on Metal3 since the SRAM blocks Metal1 to Metal4. Run r06 had
-# 121 nets crossing under the line-buffer SRAM (84 under the FIFO's), which at one Metal3 track
-# each, less the global-route adjustment, need a band of 73 um. Metal5 over the SRAMs, cut by
-# their supply straps, stays in reserve. The spine's cells fill less than a third of the bands,
-# so the cell area sets no more. A 1 um gap on each side keeps the rails off the partition edges.
+# Spine height. Both top SRAMs sit along the spine's upper edge with their pins facing down
+# into the logic. The SRAMs block Metal1 to Metal4 only, so the nets that pass one run over it
+# on Metal5 between the SRAM grid's straps, and no band below the SRAMs is kept for them. The
+# spine must then hold the SRAMs with their halo, and its cells at 40% of its rows. At 45% the
+# rows below the line buffer, which also hold the input stage and the west edge pins, were 66%
+# full after repair and global route overflowed there (run r12a). A 1 um gap on each side keeps
+# the rails off the partition edges.
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_halo 5.0
-set crossing_nets 121
-set crossing_band [expr {$crossing_nets * $track_y / (1.0 - [dict get $layer_adjustment Metal3])}]
+set spine_density 0.40
 set spine_margin 1.0
-set spine_rows [expr {int(ceil(($sram_height + $sram_halo + $crossing_band) / $row_height))}]
+
+# The spine's cells as placed: the netlist with scan flip-flops, an allowance for port and
+# repair buffers (5%), and the tie cells shared at 4.4 pins a tie (run r12e).
+set repair_allowance 0.05
+set pins_per_tie 4.4
+set spine_cell_area 0.0
+set tied_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {[regexp {^sg13g2_dfrbpq_(\d)$} $name -> drive]} {
+        set master [[ord::get_db] findMaster sg13g2_sdfrbpq_$drive]
+    }
+    if {[string match sg13g2_tie* $name]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                incr tied_pins [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+            }
+        }
+        continue
+    }
+    set spine_cell_area [expr {$spine_cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_area [expr {ceil($tied_pins / $pins_per_tie) * [$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
+set spine_cell_area [expr {$spine_cell_area * (1 + $repair_allowance) + $tie_area}]
+
+# Rows of the spine that hold no cells: the SRAMs with the halo on three sides, and in front of
+# each partition's corridor a strip kept for the ports' fan-out (30 um deep, 30 um beyond the
+# outermost pins on each side).
+set fanout_depth 30.0
+set fanout_margin 30.0
+set pin_x {}
+foreach mterm [$partition_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend pin_x [$box xMin] [$box xMax]
+        }
+    }
+}
+set pin_span [expr {([tcl::mathfunc::max {*}$pin_x] - [tcl::mathfunc::min {*}$pin_x]) / double($dbu)}]
+set blocked_area [expr {2 * ($sram_width + 2 * $sram_halo) * ($sram_height + $sram_halo) + \
+    4 * ($pin_span + 2 * $fanout_margin) * $fanout_depth}]
+set spine_width [expr {2 * $partition_width + 3 * $channel}]
+set cells_height [expr {($spine_cell_area / $spine_density + $blocked_area) / $spine_width}]
+set sram_rows_height [expr {$sram_height + $sram_halo}]
+set spine_rows [expr {int(ceil(max($cells_height, $sram_rows_height) / $row_height - 1e-6))}]
+puts [format "floorplan: spine cells %.0f um2 with %d tied pins, %.2f um of rows for the cells at %.0f%%, %.2f um for the SRAMs, %d rows" \
+    $spine_cell_area $tied_pins $cells_height [expr {100 * $spine_density}] $sram_rows_height $spine_rows]
 
 # columns on the upright track grid, so that every partition keeps its pins on track
 set column_x [list [snap_up $channel $track_x]]
@@ -75,6 +126,21 @@ set lower_y [snap_up $channel $track_y]
 set rows_y [snap_up [expr {$lower_y + $partition_height + $spine_margin}] $track_y]
 set rows_top [expr {$rows_y + $spine_rows * $row_height}]
 set upper_y [snap_up [expr {$rows_top + $spine_margin}] $track_y]
+
+# The global router works in 7.2 um tiles from the die origin. Where a partition's port edge
+# lies less than 4.5 um from the tile boundary on the spine's side, that tile has no track
+# left outside the partition and the ports cannot be reached (overflow at the upper corridors
+# in runs r12b and r12c, with the edge 0.54 and 2.64 um into its tile). The upper row moves up
+# a track at a time until its edge is far enough in.
+set route_tile 7.2
+set tile_clearance 4.5
+if {$route_tile - fmod($lower_y + $partition_height, $route_tile) < $tile_clearance} {
+    error [format "floorplan: the lower partitions' edge at %.2f um leaves its routing tile no room" \
+        [expr {$lower_y + $partition_height}]]
+}
+while {fmod($upper_y, $route_tile) < $tile_clearance} {
+    set upper_y [expr {$upper_y + $track_y}]
+}
 set die_height [expr {$upper_y + $partition_height + $channel}]
 set die_width [expr {[snap_up $die_width 0.01]}]
 set die_height [expr {[snap_up $die_height 0.01]}]
@@ -110,7 +176,9 @@ foreach inst $partitions {
 
 # Both top SRAMs sit along the upper edge of the spine with their pins facing down into the
 # logic. The line buffer lies at the west end beside the input stage, and the output FIFO at
-# the east end.
+# the east end, each a halo from the die edge rather than in line with the partitions. The
+# upper partitions' ports come down beside the inner end of each SRAM, and in line with the
+# partitions that end left them 31 um, which overflowed at global route (run r12b).
 set srams [instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
 if {[llength $srams] != 2} {
     error "expected two top-level SRAMs, found [llength $srams]"
@@ -121,10 +189,9 @@ foreach inst $srams {
     set height [expr {[$master getHeight] / double($dbu)}]
     set y [expr {$rows_top - $height}]
     if {[string match "u_front.*" [$inst getName]]} {
-        place_fixed $inst [lindex $column_x 0] $y R0
+        place_fixed $inst [snap_up $sram_halo $track_x] $y R0
     } elseif {[string match "*merger*" [$inst getName]]} {
-        set x [snap_down [expr {[lindex $column_x 1] + $partition_width - $width}] $track_x]
-        place_fixed $inst $x $y R0
+        place_fixed $inst [snap_down [expr {$die_width - $sram_halo - $width}] $track_x] $y R0
     } else {
         error "unexpected SRAM [$inst getName] at the top"
     }
@@ -173,8 +240,6 @@ for {set row 0} {$row < $spine_rows} {incr row} {
 
 # Each partition's ports leave its corridor at one-track spacing, so a strip in front of the
 # corridor stays free of cells to give the fan-out room on Metal3 and Metal5.
-set fanout_depth 30.0
-set fanout_margin 30.0
 foreach inst $partitions {
     set pin_x {}
     foreach iterm [$inst getITerms] {
