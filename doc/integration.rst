@@ -47,6 +47,33 @@ slew from the top's tree (0.18, 0.12 and 0.09 ns at slow, typical and fast).
 Every hand-off view is checked by ``scripts/release_views.tcl`` for the withdrawn two-port 1024x32
 SRAM, and ``make handoff`` fails on a view that names it.
 
+Outline
+-------
+
+Release 2.0 has smaller outlines at both levels than release 1.1. The pin names, pin edges, budgets,
+modes and the kinds of hand-off views are unchanged, so the chip level needs the new views and a
+new place for the macro, and no change of its netlist or constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Release 2.0
+   * - ``brechin_mqc``
+     - 3,055.68 x 1,841.34 um
+     - 3,008.64 x 1,806.90 um
+   * - ``mqc_partition``
+     - 1,491.84 x 745.92 um
+     - 1,468.32 x 734.16 um
+
+Every pin has moved with the outlines, so the chip level must take the places from the new
+abstract. The west and east edge pins lie between the lower partitions and the SRAMs along the
+spine's upper edge, now within 60.0 um of edge height (75.1 um in release 1.1). The register port's
+three groups stay below the three vertical channels. Inside the partition the ports sit in the
+middle of the north edge, from x = 721.92 to 746.40 um (733.92 to 758.40 um in release 1.1). The
+partition's TopMetal1 supply straps now come in VDD and VSS pairs on a pitch of 60.065 um.
+
 Pins and budgets
 ----------------
 

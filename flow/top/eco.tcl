@@ -91,6 +91,7 @@ foreach inst [$block getInsts] {
 # on that leaf, whose slew then broke the clock-pin limit. Beside the leaf's buffer, the long
 # wire carries scan data instead, which has half a shift cycle.
 set lockups_moved 0
+set rewired {}
 foreach inst [$block getInsts] {
     if {![regexp {^scan_lockup_[0-9]+$} [$inst getName]]} continue
     set leaf_driver ""
@@ -107,10 +108,26 @@ foreach inst [$block getInsts] {
     if {abs($x - $latch_x) + abs($y - $latch_y) < 100 * [$block getDbUnitsPerMicron]} continue
     place_beside $inst $x [expr {$y + [[$inst getMaster] getHeight]}]
     lappend moved [$inst getName]
-    set tie [$block findInst "[$inst getName]_tie"]
-    if {$tie ne "NULL"} {
-        place_beside $tie $x [expr {$y + 2 * [[$inst getMaster] getHeight]}]
-        lappend moved [$tie getName]
+
+    # The latch's reset pin may share a tie with flip-flops that stay behind, so the latch takes a
+    # tie of its own beside it, and a tie left without loads goes.
+    set reset [$inst findITerm RESET_B]
+    set shared [$reset getNet]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] "[$inst getName]_eco_tie"]
+    set tie_net [odb::dbNet_create $block "[$inst getName]_eco_reset_n"]
+    $reset disconnect
+    $reset connect $tie_net
+    [$tie findITerm L_HI] connect $tie_net
+    place_beside $tie $x [expr {$y + 2 * [[$inst getMaster] getHeight]}]
+    lappend moved [$tie getName]
+    if {[llength [$shared getITerms]] == 1} {
+        set old_tie [[lindex [$shared getITerms] 0] getInst]
+        if {[lsearch -exact $moved [$old_tie getName]] < 0} {
+            odb::dbInst_destroy $old_tie
+            odb::dbNet_destroy $shared
+        }
+    } else {
+        lappend rewired $shared
     }
     incr lockups_moved
     puts "eco: [$inst getName] moved beside [[$leaf_driver getInst] getName]"
@@ -320,6 +337,14 @@ foreach inst $changed {
         }
         incr rerouted
     }
+}
+foreach net $rewired {
+    if {[info exists done([$net getName])]} continue
+    set done([$net getName]) 1
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
 }
 puts "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
 global_route -end_incremental
