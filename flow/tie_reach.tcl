@@ -86,4 +86,14 @@ foreach tie $reach_ties {
     }
 }
 global_connect
+
+# Once every load is within reach, the ties are fixed in place, so that later repairs and their
+# legalization move the loads' neighbours and not the ties. Moved by the repairs after the clock
+# tree, the ties of SRAM inputs beside the corridor found no free site within reach (run r12f).
+if {[llength $reach_far] == 0} {
+    foreach tie $reach_ties {
+        lassign $tie inst
+        $inst setPlacementStatus FIRM
+    }
+}
 puts "tie_reach: [llength $reach_far] loads beyond their distance, $reach_moved to a nearer tie, $reach_added to new ties, $reach_removed ties left without loads removed"

@@ -68,6 +68,15 @@ global_route -end_incremental -congestion_report_file $build/route_global.conges
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $build/route_global.antenna.rpt
 
+# loads that the repairs and their legalization moved beyond their tie's reach
+global_route -start_incremental
+for {set round 0} {$round < 4} {incr round} {
+    source flow/tie_reach.tcl
+    if {[llength $reach_far] == 0} break
+    detailed_placement
+}
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_clock_arrival route_global
 report_worst_slack -max

@@ -67,6 +67,15 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas
 
+# loads that the repairs and their legalization moved beyond their tie's reach
+global_route -start_incremental
+for {set round 0} {$round < 4} {incr round} {
+    source flow/tie_reach.tcl
+    if {[llength $reach_far] == 0} break
+    detailed_placement
+}
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_stage route_global
 write_db $build/route_global.odb
