@@ -513,9 +513,11 @@ Every flip-flop without a reset needs a tie cell on its reset pin, because the k
 flip-flop without one, and every unused SRAM input is tied (BIST inputs, port A's data and mask,
 port B's read enable, the delay selects). In release 1.1 each tied pin had a tie cell of its own:
 3,156 in a partition (8.2% of its cell area) and 1,672 at the top. A tie cell now serves a group of
-nearby pins of one kind. The flow forms the groups after global placement, places each tie at the
-median of its group, outside any keep-out, and gives any load that legalization leaves out of reach
-a nearer tie after detailed placement.
+nearby pins of one kind. The flow forms the groups after global placement and places each tie at
+the median of its group, outside any keep-out. After detailed placement a load that legalization
+left out of reach moves to a nearer tie with a free load, or gets a new tie on the nearest free
+row site, and the ties are then fixed in place, so that the later repairs move their neighbours
+instead. The same pass runs again after the repairs at global route.
 
 .. list-table::
    :header-rows: 1

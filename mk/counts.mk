@@ -51,3 +51,8 @@ hold-cells:
 		cat $(BUILD)/hold_cells/$$level.txt 2>/dev/null || status=1; \
 		echo; \
 	done; exit $$status
+
+# signal nets with wires over each of the top's SRAMs, by layer, on the final layout
+.PHONY: sram-crossings
+sram-crossings:
+	$(OPENROAD) -python -exit scripts/sram_crossings.py $(COUNT_BUILD)/brechin_mqc/final.odb 2>&1 | grep "^sram_crossings:"

@@ -118,7 +118,7 @@ Open:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the CI test command: model self-test, formal proofs, `make bench-seeds-bad` and `make bench-seeds`, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check and early sign-off, and early sign-off of the top's synthesized netlist |
+| `make ci` | the CI test command: model self-test, formal proofs, `make bench-seeds-bad` and `make bench-seeds`, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check (tie rule included), `make check-ties-bad` and early sign-off, and early sign-off of the top's synthesized netlist |
 | `make signoff` | both levels to GDS with the ECO stage, `signoff run` at each level (the partition's beside the top's flow), then the project's own checks; each step's wall time is printed |
 | `make release` | `signoff run --release` at both levels |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels with their manifest and release check, and their read-back |
@@ -131,7 +131,8 @@ Open:
 | `make gds-partition`, `make gds-top` | the flow of each level to GDS |
 | `make signoff-partition`, `make signoff-top` | the sign-off command at one level (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make flat-timing`, `make scan-sim-partition`, `make scan-sim-top`, `make reset-xcheck`, `make tm2-spacing`, `make antenna-strict`, `make utilization` | the project's own checks |
-| `make cell-counts`, `make port-clock` | cell counts by kind, and the clock at the top's port registers |
+| `make check-ties`, `make check-ties-bad` | every tie net of both final layouts held to the shared-tie rule (fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin), and the same check on a copy of the placed partition that breaks it, which must fail |
+| `make cell-counts`, `make hold-cells`, `make port-clock`, `make sram-crossings` | cell counts and areas by kind, hold cells by the path that they delay and flow buffers by the repair that inserted them, the clock at the top's port registers, and the nets with wires over each top SRAM by layer (`COUNT_BUILD` names another run's build folder for the counts, tables and crossings) |
 
 Tools needed: Yosys (with read_slang), OpenROAD with OpenSTA, Verilator, Icarus Verilog,
 SymbiYosys and EQY, KLayout, Python 3, GNU make, git, the IHP SG13G2 kit in `$PDK_ROOT` with the
