@@ -62,6 +62,18 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/route_global.congestion_repaired.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# A second setup repair in functional mode. The hold buffers can crowd a corner so that the
+# incremental route sends a net around a partition: in run r12 a repair buffer beside the FIFO
+# SRAM drove 0.70 pF through the south channel, -1.95 ns on out_data[9].
+estimate_parasitics -global_routing
+report_stage repaired
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
 # antennas of the top's own nets
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
