@@ -86,6 +86,46 @@ foreach inst [$block getInsts] {
     puts "eco: [$inst getName] drove [llength $loads] loads, [llength $far] moved to [$copy getName]"
 }
 
+# clock sinks far from their leaf buffer
+# The tree builder can put a flip-flop that placement left far from its group on that group's
+# leaf: in run r12 one FIFO register stood 650 um from its leaf buffer, and its clock pin saw
+# 572 ps of slew. Sinks over 300 um from their buffer move to a copy of it placed among them.
+set clock_reach 300.0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match *_split [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set far {}
+    foreach load [input_loads $net] {
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $clock_reach * [$block getDbUnitsPerMicron]} {
+            lappend far $load
+        }
+    }
+    if {![llength $far]} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_reach"]
+    set reach_net [odb::dbNet_create $block "[$net getName]_reach"]
+    $reach_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $reach_net
+    set x 0
+    set y 0
+    foreach load $far {
+        lassign [$load getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $load disconnect
+        $load connect $reach_net
+    }
+    place_beside $copy [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    lappend padded [$copy getName]
+    lappend moved [$inst getName]
+    incr clock_splits
+    puts "eco: [$inst getName] had [llength $far] loads over $clock_reach um away, moved to [$copy getName]"
+}
+
 # lockup latches beside their clock leaf's buffer
 # Stitching put each latch at its chain's tail. A latch far from its clock leaf hangs a long wire
 # on that leaf, whose slew then broke the clock-pin limit. Beside the leaf's buffer, the long
