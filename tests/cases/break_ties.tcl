@@ -24,6 +24,7 @@ foreach iterm [[[$second findITerm L_HI] getNet] getITerms] {
     $iterm connect $target
 }
 lassign [$third getLocation] x y
+$third setPlacementStatus PLACED
 $third setLocation [expr {$x + 200 * [$block getDbUnitsPerMicron]}] $y
 write_db $::env(BREAK_OUT)
 puts "break_ties: [llength [$target getITerms]] pins on [$first getName], [$third getName] moved 200 um"
