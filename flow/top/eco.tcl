@@ -89,7 +89,9 @@ foreach inst [$block getInsts] {
 # clock sinks far from their leaf buffer
 # The tree builder can put a flip-flop that placement left far from its group on that group's
 # leaf: in run r12 one FIFO register stood 650 um from its leaf buffer, and its clock pin saw
-# 572 ps of slew. Sinks over 300 um from their buffer move to a copy of it placed among them.
+# 572 ps of slew. Register and clock gate pins over 300 um from their buffer move to a copy of it
+# placed among them. The tree's own buffers are left alone, since an upper buffer drives its
+# branches from afar by design.
 set clock_reach 300.0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || [string match *_split [$inst getName]]} continue
@@ -99,6 +101,7 @@ foreach inst [$block getInsts] {
     lassign [$output getAvgXY] found driver_x driver_y
     set far {}
     foreach load [input_loads $net] {
+        if {[regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} continue
         lassign [$load getAvgXY] found load_x load_y
         if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $clock_reach * [$block getDbUnitsPerMicron]} {
             lappend far $load
