@@ -139,3 +139,83 @@ files it used.
      - 0
      - 0
      - 307,847 (partition), 278,561 (top), after tree and repair
+   * - :doc:`r12a_outline_trials`
+     - 2315391 and working tree
+     - both
+     - global route (partition trials, top on placed-partition views)
+     - +0.10 (partition, after repair)
+     - 0.00
+     - +0.08 (partition)
+     - 1,158 then 0 (partition), 155 (top)
+     - --
+     - 259,000 (partition, about)
+   * - :doc:`r12b_spine`
+     - working tree
+     - top
+     - global route on placed-partition views
+     - --
+     - --
+     - --
+     - 36, then 40
+     - --
+     - --
+   * - :doc:`r12c_tiles`
+     - working tree
+     - top
+     - global route on placed-partition views
+     - --
+     - --
+     - --
+     - 22, then 0
+     - --
+     - --
+   * - :doc:`r12d_tie_reach`
+     - working tree
+     - partition
+     - detailed placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tie check failed (27 pins beyond their distance)
+   * - :doc:`r12e_tie_rule`
+     - working tree, then 2787297
+     - partition
+     - detailed placement
+     - +0.26
+     - 0.00
+     - -0.42 (before the tree)
+     - --
+     - --
+     - 257,904 (56.1%)
+   * - :doc:`r12f_working_run`
+     - 35c8d71
+     - both
+     - partition GDS, top global route
+     - +0.104 (top, global route)
+     - 0.00
+     - +0.100 (top, fast)
+     - 0
+     - 0 (partition)
+     - tie check failed on the partition's final layout (41 pins)
+   * - :doc:`r12g_top_detour`
+     - af299d7
+     - both
+     - partition sign-off (PASS), top global route
+     - -1.947 (top, global route)
+     - -44.88
+     - +0.101 (top, fast)
+     - 0
+     - 0 (partition)
+     - 257,904 (partition), 209,881 (top)
+   * - :doc:`r12_release`
+     - af299d7 to a8f9747 (layouts), fc09e70
+     - both
+     - GDS, SIGNOFF PASS at both levels; strict antenna check failed on one gate (pending)
+     - +0.331 (partition), +0.069 (top)
+     - 0.00
+     - +0.054, +0.074 (fast)
+     - 0
+     - 0
+     - 288,334 (partition), 272,730 (top), after tree and repair

@@ -1,28 +1,28 @@
 name,figure,value
 brechin_mqc,bench_pixel_rate,1
-brechin_mqc,cell_area_um2,278561
-brechin_mqc,core_area_um2,5.62508e+06
-brechin_mqc,die_area_um2,5.62655e+06
+brechin_mqc,cell_area_um2,272730
+brechin_mqc,core_area_um2,5.43613e+06
+brechin_mqc,die_area_um2,5.43631e+06
 brechin_mqc,excepted_endpoints,226
 brechin_mqc,exceptions,15
-brechin_mqc,hold_slack_ns,0.089535
+brechin_mqc,hold_slack_ns,0.073659
 brechin_mqc,max_delays_ns,68.695
 brechin_mqc,period_ns,8.695
-brechin_mqc,power_mw,85.5687
-brechin_mqc,setup_slack_ns,0.413588
+brechin_mqc,power_mw,85.7573
+brechin_mqc,setup_slack_ns,0.069405
 brechin_mqc,synth_cells,8029
 brechin_mqc,timed_endpoints,12009
-brechin_mqc,wire_length_um,1.20461e+06
+brechin_mqc,wire_length_um,1.26873e+06
 mqc_partition,bench_pixel_rate,1
-mqc_partition,cell_area_um2,307847
-mqc_partition,core_area_um2,1.0961e+06
-mqc_partition,die_area_um2,1.11279e+06
+mqc_partition,cell_area_um2,288334
+mqc_partition,core_area_um2,1.06216e+06
+mqc_partition,die_area_um2,1.07798e+06
 mqc_partition,excepted_endpoints,0
 mqc_partition,exceptions,4
-mqc_partition,hold_slack_ns,0.099212
+mqc_partition,hold_slack_ns,0.054445
 mqc_partition,period_ns,8.695
-mqc_partition,power_mw,18.1788
-mqc_partition,setup_slack_ns,0.504041
+mqc_partition,power_mw,18.112
+mqc_partition,setup_slack_ns,0.331363
 mqc_partition,synth_cells,13377
 mqc_partition,timed_endpoints,10898
-mqc_partition,wire_length_um,756382
+mqc_partition,wire_length_um,746146

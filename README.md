@@ -11,61 +11,124 @@ two-port 1024x32 appears in no view that the flow reads and in no hand-off view.
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
-The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r10. The
-layouts of runs r09, r10 and r11 are the same.
+The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r12.
 
-Both levels are signed off. In run r11, `make signoff` from a fresh clone of commit 9d2ba28
-(release 1.1) with an empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for
-`brechin_mqc`, and again with `--release`. Every project check passed on that run's layouts,
-among them the state loop at 5 cycles (limit 5) on the RTL and on the signed-off netlists, and
-every bench test at eight bench seeds and from random start values (`make bench-seeds`, 120 runs).
+Release 2.0's layouts give SIGNOFF PASS at both levels. In run r12, from a fresh clone with an
+empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, and
+every project check passed but one: the strict antenna check found one top-level gate at a ratio of
+243.5, over the 220 that may stand, which stands in signoff/pending. Run r12 also moved through
+three commits on its way (runs/r12_release.rst). Release 2.0 is therefore not signed off, and
+release 1.1 (commit 9d2ba28, run r11) remains the signed-off release. Release 2.0 takes back area
+that served no function: tie cells are shared by nearby pins, the spine has lost the band it kept
+below its SRAMs, and both outlines are derived again at the same 56%. The partition's die is 3.1%
+smaller and the top's 3.4% smaller than release 1.1's. The RTL and the testbench are release
+1.1's.
 
 ## Targets and results
 
-Figures come from run r11, `make signoff` from a fresh clone of commit 9d2ba28 with an empty build
-folder (runs/index.rst and runs/r11_release.rst), unless the last column names another source.
+Figures come from run r12 (runs/index.rst and runs/r12_release.rst), whose layouts are those of
+commit a8f9747, unless the last column names another source.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.504 ns (`g_engine[0].u_engine.code_context[9]` to `coded_first[5]`); top +0.414 ns (`pix_valid` to `u_front.u_input_stage.beat_row[14]`, input budget 3.5 ns); flat across both levels +0.504 ns (the partition's path) | r11 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.099 ns, top +0.090 ns, flat +0.090 ns (fast) | r11 |
-| partition timing models | flat timing across the hierarchy | hold +0.156 against +0.152 ns (fast), +0.595 against +0.587 ns (slow); setup +5.427 against +5.420 ns (slow) | r11 |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (112,789 pixels, 0 bubbles) | r11, sign-off bench |
-| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r11, `make formal` |
-| partition outline and utilization | 2:1, 56% | 1,491.84 x 745.92 um, 56.1% | r11, `make utilization` |
-| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top) | 1,112,793 um2, 5,626,546 um2 | r11 |
-| top channels | at most 25 um | 24 um | r11 floorplan |
-| partition cells | about 13,000 | 13,377 synthesized, 18,958 placed | r11, `make cell-counts` |
-| top cells | about 11,000 | 8,029 synthesized, 13,272 placed | r11, `make cell-counts` |
-| block cells | about 63,000 placed | 61,537 synthesized, 89,104 placed (four partitions and the top) | r11, `make cell-counts` |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.043%, top 0.64% (VSS) on the workload | r11 |
-| power | | 85.57 mW on the workload at the typical corner, each partition 18.18 mW | r11 |
-| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.463 ns, 120 ps; partition 0.123 ns, 52 ps | r11 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net) 0 gates over 200 | r11 |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r11 |
-| DRC, LVS | clean | 0 and clean at both levels | r11 |
-| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r11 |
+| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.331 ns (`g_engine[1].u_engine.code_context[9]` to `coder_c[25]`); top +0.069 ns (line-buffer SRAM `A_DOUT[7]` to `line2_next[7]`); flat across both levels +0.062 ns (the top's path) | r12 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.054 ns, top +0.074 ns, flat +0.057 ns (fast) | r12 |
+| paths across the partition boundary | flat timing across the hierarchy | setup +2.922 ns (slow), hold +0.168 ns (fast); the comparison with the partition's timing models was not repeated in r12 | r12, `make flat-timing` |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r12, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r12, `make formal` |
+| partition outline and utilization | 2:1, 56% | 1,468.32 x 734.16 um, 56.1% | r12, `make utilization` |
+| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top); release 2.0's fixed outlines | 1,077,982 um2, 5,436,312 um2 | r12 |
+| top channels | at most 25 um | 24 um (24.36 um south) | r12 floorplan |
+| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (604 and 380 ties) | r12, `make check-ties` |
+| partition cells | about 13,000 | 13,377 synthesized, 16,328 placed | r12, sign-off |
+| top cells | about 11,000 | 8,029 synthesized, 12,218 placed | r12, sign-off |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.033%, top 0.196% on the workload | r12 |
+| power | | 85.76 mW on the workload at the typical corner, each partition 18.11 mW | r12 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.238 ns (`func`, slow), 131 ps; partition 0.108 ns, 112 ps | r12 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 2 gate polygons at 243.5, over the 220 that may stand (`data_q[37]/D`, a partition output net) | r12, listed in signoff/pending |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r12 |
+| DRC, LVS | clean | 0 and clean at both levels | r12 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks), `brechin_mqc` PASS (30 checks) | r12 |
 
-## Cell counts
+## Area against release 1.1
 
-Counted by `make cell-counts` on run r11's synthesized netlists and final layouts. The whole block
-is four partitions and the top. Placed cells are every standard cell of the layout except fill.
-Sign-off's `all_levels_cells` figure counts its `logic_cells` instead (the synthesized cells
-without buffers): 56,679 in run r11, the top's 7,363 and four times the partition's 12,329.
+Counted by `make cell-counts`, `make utilization` and `signoff` on runs r11 (release 1.1) and r12
+(release 2.0). Placed cells are every standard cell of the layout except fill. The whole block is
+four partitions and the top.
 
-| Level | Stage | Logic | Flip-flops | Clock gates | Lockup latches | Ties | Flow buffers | Clock tree | Hold cells | Diodes | Fill | Placed (no fill) | Placed area (um2) |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| partition | synthesized | 10,817 | 2,380 | 178 | 0 | 2 | 0 | 0 | 0 | 0 | 0 | 13,377 | 216,237 |
-| partition | final | 9,775 | 2,380 | 178 | 4 | 3,156 | 1,792 | 952 | 538 | 183 | 20,276 | 18,958 | 307,847 |
-| top | synthesized | 5,733 | 2,227 | 67 | 0 | 2 | 0 | 0 | 0 | 0 | 0 | 8,029 | 164,951 |
-| top | final | 5,069 | 2,227 | 67 | 5 | 1,672 | 1,925 | 974 | 883 | 450 | 29,317 | 13,272 | 278,561 |
-| block | synthesized | 49,001 | 11,747 | 779 | 0 | 10 | 0 | 0 | 0 | 0 | 0 | 61,537 | 1,029,899 |
-| block | final | 44,169 | 11,747 | 779 | 21 | 14,296 | 9,093 | 4,782 | 3,035 | 1,182 | 110,421 | 89,104 | 1,509,949 |
+| Figure | Release 1.1 (r11) | Release 2.0 (r12) |
+| --- | --- | --- |
+| partition die | 1,491.84 x 745.92 um, 1,112,793 um2 | 1,468.32 x 734.16 um, 1,077,982 um2 (-3.1%) |
+| top die | 3,055.68 x 1,841.34 um, 5,626,546 um2 | 3,008.64 x 1,806.90 um, 5,436,312 um2 (-3.4%) |
+| spine | 301.14 um (79 rows) | 290.22 um (75 rows) |
+| partition utilization (detailed placement) | 56.1% (276,622 um2) | 56.1% (257,904 um2) |
+| top cells at placement | 218,613 um2 | 209,881 um2 |
+| tie cells, partition and top | 3,156 (22,905 um2) and 1,672 (12,135 um2) | 604 (4,384 um2) and 380 (2,758 um2) |
+| partition final, placed cells and area | 18,958, 307,847 um2 | 16,328, 288,334 um2 |
+| top final, placed cells and area | 13,272, 278,561 um2 | 12,218, 272,730 um2 |
+| block final (four partitions and the top) | 89,104, 1,509,949 um2 | 77,530, 1,426,066 um2 |
+| partition hold cells, flow buffers, clock tree, diodes | 538, 1,792, 952, 183 | 497, 1,761, 952, 177 |
+| top hold cells, flow buffers, clock tree, diodes | 883, 1,925, 974, 450 | 971, 1,974, 1,049, 476 |
+| nets over the top SRAMs on Metal5 (line buffer, FIFO) | 5, 1 | 14, 7 (and 1, 5 on TopMetal1) |
+| WNS, hold: partition, top, flat | +0.504, +0.099; +0.414, +0.090; +0.504, +0.090 ns | +0.331, +0.054; +0.069, +0.074; +0.062, +0.057 ns |
+| power (typical corner, workload) | 85.57 mW, partition 18.18 mW | 85.76 mW, partition 18.11 mW |
+| static IR drop, partition and top | 0.043%, 0.64% | 0.033%, 0.196% |
+| detailed routing, partition and top | 1,280 s, 2,022 s | 1,435 s, 2,616 s |
 
-The synthesized block (61,537) meets the estimate of about 63,000. The placed count is larger
-because every flip-flop without a reset needs a tie cell for its reset pin, and the layout adds
-repair buffers, the clock trees, hold cells and antenna diodes; taps are not needed on this kit.
-Logic cells fall after placement because the mapper's buffers are removed and repaired again.
+The placed area by kind of every level and stage is in `make cell-counts` (run r12):
+
+| Level | Logic | Flip-flops | Clock gates | Ties | Flow buffers | Clock tree | Hold cells | Diodes | Placed (um2) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| partition, synthesized | 94,138 | 116,593 | 5,490 | 15 | 0 | 0 | 0 | 0 | 216,237 |
+| partition, final | 83,931 | 151,141 | 5,490 | 4,384 | 13,009 | 21,185 | 8,114 | 963 | 288,334 |
+| top, synthesized | 53,772 | 109,098 | 2,067 | 15 | 0 | 0 | 0 | 0 | 164,951 |
+| top, final | 48,102 | 141,427 | 2,067 | 2,758 | 25,313 | 34,472 | 15,856 | 2,591 | 272,730 |
+| block, final | 383,826 | 745,991 | 24,027 | 20,294 | 77,349 | 119,212 | 48,312 | 6,443 | 1,426,066 |
+
+The synthesized block (61,537 cells) meets the estimate of about 63,000. Sign-off's
+`all_levels_cells` figure counts the synthesized cells without buffers: 56,679. The flip-flops are
+`sg13g2_sdfrbpq`, which has no inverted output, so no flip-flop carries an unused Q_N.
+
+## Hold cells and flow buffers
+
+`make hold-cells` sorts the hold cells of each final layout by the path that they delay, and the
+flow buffers by the repair that inserted them (run r12):
+
+| Hold cells by path | Partition | Top |
+| --- | --- | --- |
+| SRAM inputs | 309 (5,044 um2) | 234 (3,821 um2) |
+| scan shift | 127 (2,074 um2) | 571 (9,324 um2) |
+| ports | 57 (931 um2) | 49 (800 um2) |
+| flip-flop to flip-flop | 4 (65 um2) | 117 (1,911 um2) |
+
+| Flow buffers by repair | Partition | Top |
+| --- | --- | --- |
+| port buffers (`buffer_ports`) | 93 | 138 |
+| `repair_design`, fanout | 440 | 1,028 |
+| `repair_design`, wire, slew, capacitance, length | 0 | 797 |
+| timing-driven global placement | 1,207 | 0 |
+| `repair_timing` | 13 | 2 |
+| the flow's own (scan ports, ECO SRAM buffers) | 8 | 9 |
+
+Causes were looked for on run r11's layouts, with trial runs of the clock-tree and repair stages on
+copies of its databases, every margin unchanged. No change was made in release 2.0, for the
+reasons given:
+
+* Scan shift. Every scan-shift hold cell sits on a hop between flip-flops of different clock-gate
+  groups, where the capture clock comes 0.05 to 0.16 ns later in the partition and 0.19 ns at the
+  median at the top. Without the cells those hops already had +0.007 to +0.164 ns, so the cells
+  serve the repair's 0.1 ns margin. A chain order that keeps each chain within a gate group removed
+  about 120 of the partition's and 420 of the top's hold cells in the trial, but doubled the chain wire
+  (43 to 93 mm and 44 to 103 mm). A placement-aware order is open.
+* SRAM inputs. The SRAM's own hold time is 0.28 to 0.36 ns at the fast corner, and its clock
+  arrives after the write-data flip-flops'. Driving the partition's SRAM clock buffers from one
+  tree stage higher removed 66 cells in the trial, at 0.28 ns less setup margin into the SRAMs. It
+  is open.
+* Ports and flip-flop to flip-flop. Skew between gated branches (0.08 to 0.13 ns); no cause that a
+  placement change removes was found.
+* Flow buffers. The fanout buffers come from Liberty's fanout limit of 8, and the partition's
+  global-placement buffers from timing-driven placement. No cause that a placement, chain-order or
+  clock-tree change removes was found.
 
 ## Closed and open
 
@@ -77,10 +140,11 @@ to 8 and from all ones and random start values; coverage 99.8% of lines and 99.4
 the top; mutants caught 29 of 30 and 19 of 20 on the top, 29 of 30 and 19 of 20 on the partition); the state loop, measured by the project's own run on
 the RTL and the signed-off netlists and seen to fail on a late write-back; the formal proofs; both
 levels from an empty folder to GDS with scan chains, clock trees, ECO and sign-off; timing models
-that agree with flat timing on the boundary; the hand-off views of both levels with their
-manifest, release check and read-back; flat timing; the scan shift simulation on both final
-netlists; the reset X-check; the TopMetal2 spacing and strict antenna checks; cell counts and the
-port-register clock report; and the CI checks. The SDC sets no limit on clock-path slew, so no own
+that agreed with flat timing on the boundary in run r11; the hand-off views of both levels with
+their manifest, release check and read-back; flat timing; the scan shift simulation on both final
+netlists; the reset X-check; the TopMetal2 spacing check; cell counts with areas, the hold-cell and
+flow-buffer tables and the port-register clock report; the shared tie cells and their check; the
+release 2.0 outlines; and the CI checks. The SDC sets no limit on clock-path slew, so no own
 slew script is needed beside sign-off's clock checks.
 
 The top's `func` constraints hold the partitions' `scan_out` pins at 0, because each partition
@@ -112,6 +176,10 @@ Open:
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
+| strict antennas (release 2.0) | 2 gate polygons of `data_q[37]/D` at 243.5 against 220 in run r12, on the net from partition 1's `ck_data[5]`, which the top routes up to Metal5; listed in signoff/pending |
+| release run at one commit | run r12 moved from af299d7 through 9ca11b4 to a8f9747 and fc09e70 while it ran, keeping stages whose inputs had not changed; a release run of one commit from a fresh clone is still to be done |
+| hold cells and flow buffers | causes found and measured in trials, not changed in release 2.0 (see Hold cells and flow buffers) |
+| top setup margin | +0.069 ns at the top in run r12 (release 1.1: +0.414 ns), on the line-buffer SRAM's read data; the new ECO rule's 24 clock buffer copies and the second setup repair at global route are in this layout |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
 
 ## Use
@@ -144,12 +212,15 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 | --- | --- | --- | --- |
 | 1.0 | 965af7e | r10 | SIGNOFF PASS at both levels, also with `--release`; hand-off views |
 | 1.1 | 9d2ba28 | r11 | SIGNOFF PASS at both levels, also with `--release`; hand-off views; `make bench-seeds` 120 of 120 |
+| 2.0 (not signed off) | a8f9747 for the layouts | r12 | SIGNOFF PASS at both levels; every project check but the strict antenna check passed; hand-off views; smaller outlines (partition 3.1%, top 3.4%) |
 
-Each run built its commit from a fresh clone with an empty build folder: `make signoff`,
-`make handoff`, `make handoff-readback` and `make release`. signoff/pending holds no row, and no
-hand-off view names the withdrawn two-port 1024x32. Release 1.1 changes only the testbench, its
-documents and make targets; its RTL and flow are release 1.0's, and its layouts are the same. The
-commits after 9d2ba28 change only runs/, doc/ and this README, so they build the same design.
+Runs r10 and r11 each built their commit from a fresh clone with an empty build folder: `make
+signoff`, `make handoff`, `make handoff-readback` and `make release`, with signoff/pending empty.
+No hand-off view names the withdrawn two-port 1024x32. Release 1.1 changes only the testbench, its
+documents and make targets, and its layouts are release 1.0's. Release 1.1's layout stays
+buildable from commit 9d2ba28. Release 2.0 changes the floorplan, tie, global-route and ECO
+scripts of both levels and no RTL or testbench file; its run r12 did not run through at one commit
+(runs/r12_release.rst).
 
 ## Documents
 
