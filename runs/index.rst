@@ -210,7 +210,7 @@ files it used.
      - 0 (partition)
      - 257,904 (partition), 209,881 (top)
    * - :doc:`r12_release`
-     - af299d7 to a8f9747 (layouts), fc09e70
+     - af299d7 to a8f9747 (layouts)
      - both
      - GDS, SIGNOFF PASS at both levels; strict antenna check failed on one gate (pending)
      - +0.331 (partition), +0.069 (top)

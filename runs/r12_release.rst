@@ -14,17 +14,18 @@ top at eight. It did not run through at one commit:
   clock pin: ``slew/func/typ_1p20V_25C 572.19 ps (at most 150), u_merger.u_fifo.queue_0[8]$_DFF_P_/CLK``.
   The tree builder had put that FIFO register, 650 um from the rest of its group, on the group's
   leaf.
-* The clone was moved to a8f9747, with the ECO's clock reach rule (a register or clock gate pin
-  over 300 um from its leaf buffer moves to a copy of the buffer among such pins; 24 buffers in
-  this layout). The steps after ``signoff-partition-beside-top`` were then run one by one:
-  ``gds-top``, ``signoff-top SIGNOFF_FLAGS=--record``, the project checks, and the hand-off and
-  release steps. ``signoff-partition SIGNOFF_FLAGS=--record`` ran again on the unchanged
-  partition to renew its rows of runs/signoff.csv. The ECO of that ``gds-top`` ran twice at the
-  same time in the same build folder (a ``make signoff-top`` left from the stopped attempt), from
-  the same database with the same script and thread count, and both runs reported the same edits
-  (24 clock buffers split, 95 cells added or resized, 168 nets routed again).
-* The clone then moved to fc09e70, whose only change is the bad copy of ``make check-ties-bad``
-  (it frees the tie that it moves, since ties are now fixed in place), and that check ran there.
+* The clone was moved to a6f78ec, whose ECO moved every clock pin over 300 um from its buffer to
+  a copy of that buffer. It also moved the tree's own buffers (33 copies), and was stopped. At
+  fc09e70 the bad copy of ``make check-ties-bad`` frees the tie that it moves, since ties are now
+  fixed in place, and that check and the checks that need no top layout ran there.
+* The clone was moved to a8f9747, where the rule moves only register and clock gate pins (24
+  buffer copies in this layout). ``gds-top``, ``signoff-top SIGNOFF_FLAGS=--record``, the
+  remaining project checks and the hand-off and release steps ran there one by one.
+  ``signoff-partition SIGNOFF_FLAGS=--record`` ran again on the unchanged partition to renew its
+  rows of runs/signoff.csv. The ECO of that ``gds-top`` ran twice at the same time in the same
+  build folder (a ``make signoff-top`` left from the stopped attempt), from the same database with
+  the same script and thread count, and both runs reported the same edits (24 clock buffers split,
+  95 cells added or resized, 168 nets routed again).
 
 Sign-off::
 

@@ -17,7 +17,7 @@ Release 2.0's layouts give SIGNOFF PASS at both levels. In run r12, from a fresh
 empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, and
 every project check passed but one: the strict antenna check found one top-level gate at a ratio of
 243.5, over the 220 that may stand, which stands in signoff/pending. Run r12 also moved through
-three commits on its way (runs/r12_release.rst). Release 2.0 is therefore not signed off, and
+four commits on its way (runs/r12_release.rst). Release 2.0 is therefore not signed off, and
 release 1.1 (commit 9d2ba28, run r11) remains the signed-off release. Release 2.0 takes back area
 that served no function: tie cells are shared by nearby pins, the spine has lost the band it kept
 below its SRAMs, and both outlines are derived again at the same 56%. The partition's die is 3.1%
@@ -177,7 +177,7 @@ Open:
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
 | strict antennas (release 2.0) | 2 gate polygons of `data_q[37]/D` at 243.5 against 220 in run r12, on the net from partition 1's `ck_data[5]`, which the top routes up to Metal5; listed in signoff/pending |
-| release run at one commit | run r12 moved from af299d7 through 9ca11b4 to a8f9747 and fc09e70 while it ran, keeping stages whose inputs had not changed; a release run of one commit from a fresh clone is still to be done |
+| release run at one commit | run r12 moved from af299d7 through 9ca11b4, a6f78ec and fc09e70 to a8f9747 while it ran, keeping stages whose inputs had not changed; a release run of one commit from a fresh clone is still to be done |
 | hold cells and flow buffers | causes found and measured in trials, not changed in release 2.0 (see Hold cells and flow buffers) |
 | top setup margin | +0.069 ns at the top in run r12 (release 1.1: +0.414 ns), on the line-buffer SRAM's read data; the new ECO rule's 24 clock buffer copies and the second setup repair at global route are in this layout |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
