@@ -202,6 +202,29 @@ check-ties-bad: $(PART)/place_detail.odb
 		|| { echo "check-ties-bad: expected a fanout and a distance failure"; cat $(BUILD)/check_ties/broken.log | grep -E "^(PASS|FAIL)"; exit 1; }
 	@echo "check-ties-bad: the broken copy fails on fanout and on distance, as it must"
 
+# The partition-diode rule of flow/top/partition_diodes.tcl on the top's final layout, and on a
+# copy that breaks it once, which must fail.
+DIODE_REACH := $(shell sed -n 's/^set diode_reach //p' flow/top/partition_diodes.tcl)
+.PHONY: check-diodes check-diodes-bad
+check-diodes: $(BUILD)/brechin_mqc/final.odb
+	@mkdir -p $(BUILD)/check_diodes
+	@CHECK_DB=$< DIODE_REACH=$(DIODE_REACH) $(OPENROAD) -no_init -no_splash -exit \
+		-log $(BUILD)/check_diodes/brechin_mqc.log scripts/check_diodes_db.tcl > /dev/null; status=$$?; \
+	grep -E "^FAIL|^check_diodes:" $(BUILD)/check_diodes/brechin_mqc.log | head -20; \
+	grep -q "^check_diodes: .*, 0 failed" $(BUILD)/check_diodes/brechin_mqc.log || status=1; exit $$status
+
+check-diodes-bad: $(BUILD)/brechin_mqc/final.odb
+	@mkdir -p $(BUILD)/check_diodes
+	BREAK_DB=$< BREAK_OUT=$(BUILD)/check_diodes/broken.odb $(OPENROAD) -no_init -no_splash -exit \
+		-log $(BUILD)/check_diodes/break.log tests/cases/break_diodes.tcl > /dev/null
+	@grep "^break_diodes:" $(BUILD)/check_diodes/break.log
+	@CHECK_DB=$(BUILD)/check_diodes/broken.odb DIODE_REACH=$(DIODE_REACH) $(OPENROAD) -no_init -no_splash -exit \
+		-log $(BUILD)/check_diodes/broken.log scripts/check_diodes_db.tcl > /dev/null \
+		&& { echo "check-diodes-bad: the check passed a layout that breaks the rule"; exit 1; } || true
+	@grep -c "^FAIL  diode" $(BUILD)/check_diodes/broken.log | grep -qx 1 \
+		|| { echo "check-diodes-bad: expected one failure"; grep -E "^FAIL|^check_diodes" $(BUILD)/check_diodes/broken.log; exit 1; }
+	@echo "check-diodes-bad: the broken copy fails once, as it must"
+
 early-partition: $(PART)/place_detail.odb
 	$(SIGNOFF) run signoff/mqc_partition.toml --early $< --out $(BUILD)/signoff-early/mqc_partition
 

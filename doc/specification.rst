@@ -576,6 +576,18 @@ at the upper corridors with the edge 0.54 and 2.64 um in). With a 1 um gap on ea
 the spine is 290.22 um tall. The SRAMs stand at the die edges rather than in line with the
 partitions, which leaves 55 um between each SRAM and the upper partition's ports beside it.
 
+The partition's abstract carries no antenna values, so the top's wires on a partition's pins are
+checked against none of the partition's gates or drivers. A diode stands outside the partition
+beside each partition input, and beside each top gate that a partition output drives, on a row
+site within 10 um of the gate's pin, so that the router joins the two on the lowest layers. Where
+no free site is that near, the diode takes a site that only movable cells hold and is fixed there,
+and legalization moves those cells. Placement, the repairs at global route and the ECO keep this
+rule (flow/top/partition_diodes.tcl), and `make check-diodes` holds the top's final layout to it.
+In run r12 the legalizer had moved such diodes up to 49 um from their gates, and the strict reading
+of the antenna rules, in which a diode counts only where the layers evaluated so far join it to
+the gate, found data_q[37]/D at a ratio of 243.5 against the 220 that may stand: its diode, 35 um
+away, joined it only through Metal4 and Metal5, after the partition's own Metal4 corridor wire.
+
 Power
 -----
 

@@ -77,7 +77,7 @@ proc tie_site {boxes x y} {
 # The free row site nearest to a point, within radius um, for a tie of the given master: a
 # place that needs no legalization, or an empty list. Used where the legalizer pushed a tie
 # from a crowded place.
-proc tie_free_site {master boxes x y radius} {
+proc tie_free_site {master boxes x y radius {over_movable 0}} {
     set block [ord::get_db_block]
     set reach [expr {round($radius * [$block getDbUnitsPerMicron])}]
     set width [$master getWidth]
@@ -86,6 +86,7 @@ proc tie_free_site {master boxes x y radius} {
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
+        if {$over_movable && [$inst getPlacementStatus] eq "PLACED"} continue
         lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach box $boxes {

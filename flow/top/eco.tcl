@@ -344,6 +344,10 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 20
 
+# gates driven by a partition that the edits moved away from their diode
+source flow/top/partition_diodes.tcl
+lappend moved {*}[partition_diodes $diode_reach]
+
 # Only new and resized cells are legalized, so that routed neighbours keep their wires.
 set changed {}
 foreach inst [$block getInsts] {

@@ -20,7 +20,9 @@ proc add_diode {net x y} {
 
 # The partition's abstract has no antenna values, so the top's wires on its pins are unchecked
 # against its own gates and drivers. A diode goes beside each partition input, outside the
-# partition, and beside each top-level gate that a partition output drives.
+# partition, and beside each top-level gate that a partition output drives
+# (flow/top/partition_diodes.tcl).
+source flow/top/partition_diodes.tcl
 set diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "mqc_partition"} continue
@@ -32,18 +34,17 @@ foreach inst [$block getInsts] {
             lassign [$iterm getAvgXY] found x y
             set outside [expr {[$inst getOrient] eq "R0" ? [$box yMax] + [$diode_master getHeight] : [$box yMin] - [$diode_master getHeight]}]
             add_diode $net $x $outside
-        } else {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [$load getInst] eq $inst} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
-            }
         }
     }
 }
-puts "route_global: $diodes antenna diodes at the partition boundary"
+puts "route_global: $diodes antenna diodes beside partition inputs"
+partition_diodes $diode_reach
 global_connect
 detailed_placement
+for {set round 0} {$round < 4 && [llength [partition_diodes $diode_reach]]} {incr round} {
+    global_connect
+    detailed_placement
+}
 check_placement -verbose
 
 global_route -congestion_iterations 50 -congestion_report_file $build/route_global.congestion.rpt -verbose
@@ -83,7 +84,9 @@ check_antennas
 global_route -start_incremental
 for {set round 0} {$round < 4} {incr round} {
     source flow/tie_reach.tcl
-    if {[llength $reach_far] == 0} break
+    set diodes_placed [partition_diodes $diode_reach]
+    if {[llength $reach_far] == 0 && [llength $diodes_placed] == 0} break
+    global_connect
     detailed_placement
 }
 global_route -end_incremental
