@@ -249,7 +249,7 @@ include mk/formal_extra.mk
 
 # project's own checks
 
-.PHONY: flat-timing reset-xcheck tm2-spacing utilization antenna-strict
+.PHONY: flat-timing model-timing reset-xcheck tm2-spacing utilization antenna-strict
 
 OWN_TOP := $(BUILD)/brechin_mqc
 OWN_PART := $(BUILD)/mqc_partition
@@ -265,6 +265,14 @@ flat-timing:
 		-top_spef_fast $(OWN_TOP)/signoff/parasitics/$(OWN_FAST).spef \
 		-partition_spef_slow $(OWN_PART)/signoff/parasitics/$(OWN_SLOW).spef \
 		-partition_spef_fast $(OWN_PART)/signoff/parasitics/$(OWN_FAST).spef
+
+# the same timing with the partitions as the timing models that the top's sign-off reads, for
+# the comparison of the boundary paths with flat timing
+model-timing:
+	tclsh scripts/flat_timing.tcl -out $(BUILD)/model_timing -models $(PART)/views \
+		-top_netlist $(OWN_TOP)/signoff/layout/final.v \
+		-top_spef_slow $(OWN_TOP)/signoff/parasitics/$(OWN_SLOW).spef \
+		-top_spef_fast $(OWN_TOP)/signoff/parasitics/$(OWN_FAST).spef
 
 reset-xcheck:
 	tclsh scripts/reset_xcheck.tcl -out $(BUILD)/reset_xcheck

@@ -125,7 +125,7 @@ design, and the test or run that covers it. Bench runs are named by their plusar
 Release 2.0 changed the floorplan at both levels and the tie cells. The change plan was reviewed
 in the same way from the requirements and the specification's floorplan and power sections, with
 the plan's figures recomputed and the plan's own trial layouts routed again. A1 to A5 came from
-that review, and A6 from the trial runs that followed it.
+that review, and A6 and A7 from the runs that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,14 @@ that review, and A6 from the trial runs that followed it.
        overflows, and still 22 with the edge 2.64 um in.
      - The upper row moves up a track at a time until its edge lies 4.5 um into its tile.
      - runs r12b and r12c, global route of the top with 0 overflows
+   * - A7
+     - serious
+     - The diode beside each top gate that a partition output drives was placed at the gate and
+       then legalized, which moved 30 of the 167 more than 10 um away and up to 49 um. The diode of
+       ``data_q[37]/D``, 47 um away, joined the gate only through Metal4 and Metal5, after the
+       partition's own Metal4 corridor wire, and the strict antenna check read 243.5 against 220.
+     - Each such diode takes a free row site within 10 um of its gate's pin, or a site that only
+       movable cells hold and is fixed there; placement, the repairs at global route and the ECO
+       keep the rule, and ``make check-diodes`` checks it on the top's final layout.
+     - run r12 (the miss), run r13; ``make check-diodes``, ``make check-diodes-bad``,
+       ``make antenna-strict``

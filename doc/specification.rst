@@ -585,7 +585,7 @@ and legalization moves those cells. Placement, the repairs at global route and t
 rule (flow/top/partition_diodes.tcl), and `make check-diodes` holds the top's final layout to it.
 In run r12 the legalizer had moved such diodes up to 49 um from their gates, and the strict reading
 of the antenna rules, in which a diode counts only where the layers evaluated so far join it to
-the gate, found data_q[37]/D at a ratio of 243.5 against the 220 that may stand: its diode, 35 um
+the gate, found data_q[37]/D at a ratio of 243.5 against the 220 that may stand: its diode, 47 um
 away, joined it only through Metal4 and Metal5, after the partition's own Metal4 corridor wire.
 
 Power

@@ -3,7 +3,11 @@
 #            [-top_netlist FILE] [-partition_netlist FILE]
 #            [-top_db FILE] [-partition_db FILE] [-top_spef FILE] [-partition_spef FILE]
 #            [-top_spef_slow FILE] [-top_spef_fast FILE] [-partition_spef_slow FILE] [-partition_spef_fast FILE]
+#            [-models DIR]
 #
+# With -models, the partitions are timed through their timing models in DIR
+# (mqc_partition_slow.lib and mqc_partition_fast.lib), as the top's sign-off times them, and no
+# partition netlist or parasitics are read: the boundary figures then compare with flat timing's.
 # The same file runs each openroad and sta session below, with its role in FLAT_ROLE.
 
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
@@ -37,8 +41,11 @@ if {[info exists ::env(FLAT_ROLE)] && $::env(FLAT_ROLE) eq "time"} {
     foreach lib $::env(FLAT_LIBERTY) {
         read_liberty $lib
     }
+    set flat [expr {$::env(FLAT_PARTITION_NETLIST) ne ""}]
     read_verilog $::env(FLAT_TOP_NETLIST)
-    read_verilog $::env(FLAT_PARTITION_NETLIST)
+    if {$flat} {
+        read_verilog $::env(FLAT_PARTITION_NETLIST)
+    }
     if {![link_design -no_black_boxes brechin_mqc]} {
         fail "brechin_mqc does not link"
     }
@@ -47,15 +54,20 @@ if {[info exists ::env(FLAT_ROLE)] && $::env(FLAT_ROLE) eq "time"} {
         if {![llength $cell] || [get_property $cell ref_name] ne "mqc_partition"} {
             fail "$instance is not an instance of mqc_partition"
         }
-        if {![llength [get_cells -quiet $instance/*]]} {
+        if {$flat && ![llength [get_cells -quiet $instance/*]]} {
             fail "$instance is empty"
+        }
+        if {!$flat && [llength [get_cells -quiet $instance/*]]} {
+            fail "$instance is not a timing model"
         }
     }
     puts "flat_timing: linked"
 
     read_spef $::env(FLAT_TOP_SPEF)
-    foreach instance $partitions {
-        read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+    if {$flat} {
+        foreach instance $partitions {
+            read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+        }
     }
     puts "flat_timing: annotated"
 
@@ -147,6 +159,7 @@ set top_netlist build/brechin_mqc/final.v
 set partition_netlist build/mqc_partition/final.v
 set top_db build/brechin_mqc/final.odb
 set partition_db build/mqc_partition/final.odb
+set models ""
 array set spef {}
 set arguments $argv
 while {[llength $arguments]} {
@@ -154,7 +167,7 @@ while {[llength $arguments]} {
     switch -- $option {
         -extract {set source extract}
         -estimate {set source estimate}
-        -out - -clocks - -top_netlist - -partition_netlist - -top_db - -partition_db {
+        -out - -clocks - -top_netlist - -partition_netlist - -top_db - -partition_db - -models {
             set arguments [lassign $arguments value]
             set [string range $option 1 end] $value
         }
@@ -182,6 +195,18 @@ set liberty(slow) [list $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
 set liberty(fast) [list $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+if {$models ne ""} {
+    if {$source ne "given"} {
+        fail "-models reads the top's parasitics as given"
+    }
+    foreach corner {slow fast} {
+        lappend liberty($corner) $models/mqc_partition_$corner.lib
+    }
+    set partition_netlist ""
+    foreach corner {slow fast} {
+        set spef(partition,$corner) ""
+    }
+}
 set rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set sdc(func) flow/sdc/brechin_mqc.func.sdc
 set sdc(shift) flow/sdc/brechin_mqc.shift.sdc
@@ -260,12 +285,12 @@ if {$clocks eq ""} {
 } elseif {$clocks ni {ideal propagated}} {
     fail "-clocks is ideal or propagated"
 }
-foreach path [list $top_netlist $partition_netlist] {
+foreach path [concat $top_netlist [expr {$models eq "" ? [list $partition_netlist] : {}}]] {
     if {![file isfile $path]} {
         lappend missing $path
     }
 }
-foreach level {top partition} {
+foreach level [expr {$models eq "" ? {top partition} : {top}}] {
     foreach corner {slow fast} {
         if {![info exists spef($level,$corner)]} {
             lappend missing "$level SPEF at $corner (-${level}_spef_$corner)"
@@ -354,7 +379,7 @@ foreach mode {func shift} {
         }
     }
 }
-puts "clocks $clocks, parasitics [expr {$source eq "given" ? "as given" : "from $source"}], reports in $out"
+puts "clocks $clocks, parasitics [expr {$source eq "given" ? "as given" : "from $source"}], partitions [expr {$models eq "" ? "flat" : "as the timing models in $models"}], reports in $out"
 if {$failures} {
     puts "flat_timing: FAIL"
     exit 1
