@@ -385,27 +385,8 @@ foreach inst $changed {
         incr rerouted
     }
 }
-# Signal nets that a detailed route left in a violation are routed again from scratch. In run r13
-# the router kept two shorts between partition 0's port nets at its corridor mouth through its
-# last iterations, where run r12, with nearly the same placement, routed clean.
-proc violation_nets {report} {
-    set nets {}
-    if {![file exists $report]} {
-        return $nets
-    }
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source [split [string trim $sources] " "] {
-            if {![regexp {^net:(.+)$} $source -> name]} continue
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
-            lappend nets $net
-        }
-    }
-    close $channel
-    return $nets
-}
+# Signal nets that the detailed route left in a violation are routed again from scratch.
+source flow/top/violations.tcl
 set drc_nets 0
 foreach net [violation_nets $build/route_detail.drc.rpt] {
     if {$net ni $rewired} {
@@ -424,33 +405,14 @@ foreach net $rewired {
 }
 puts "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build/eco.drc.rpt -verbose 1
+detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route -output_drc $build/eco.drc.rpt -verbose 1
+    detailed_route -output_drc $build/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 
 # violations that the ECO's own route left, for two rounds at most
-for {set round 0} {$round < 2} {incr round} {
-    set nets [violation_nets $build/eco.drc.rpt]
-    if {![llength $nets]} break
-    puts "eco: round [expr {$round + 1}], [llength $nets] nets in violations routed again"
-    global_route -start_incremental
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build/eco.drc.rpt -verbose 1
-}
-set markers 0
-if {[file exists $build/eco.drc.rpt]} {
-    set channel [open $build/eco.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-}
-puts "eco: $markers router violations"
+puts "eco: [reroute_violations $build/eco.drc.rpt 2 $route_iterations] router violations"
 check_antennas -report_file $build/eco.antenna.rpt
 
 # every net with two or more pins has wires

@@ -84,7 +84,7 @@ $(eval $(call top_stage,place,$(TOP)/stamps/pdn.sha,$(TOP)/pdn.odb,flow/scan/sti
 $(eval $(call top_stage,cts,$(TOP)/stamps/place.sha,$(TOP)/place.odb,$(TOP_SDC)))
 $(eval $(call top_stage,repair,$(TOP)/stamps/cts.sha,$(TOP)/cts.odb,$(TOP_SDC)))
 $(eval $(call top_stage,route_global,$(TOP)/stamps/repair.sha,$(TOP)/repair.odb,flow/top/partition_diodes.tcl flow/tie_reach.tcl flow/tie_rule.tcl $(TOP_SDC)))
-$(eval $(call top_stage,route_detail,$(TOP)/stamps/route_global.sha,$(TOP)/route_global.odb,$(TOP_SDC)))
+$(eval $(call top_stage,route_detail,$(TOP)/stamps/route_global.sha,$(TOP)/route_global.odb,flow/top/violations.tcl $(TOP_SDC)))
 $(TOP)/stamps/extract.sha: FORCE $(TOP)/stamps/route_detail.sha
 	$(call stamp,flow/top/load.tcl flow/top/extract.tcl $(TOP)/stamps/route_detail.sha,$(TOOL_VERSIONS) $(TOP_THREADS))
 
@@ -93,7 +93,7 @@ $(TOP)/extract_slow.spef $(TOP)/extract_fast.spef &: $(TOP)/stamps/extract.sha |
 	$(call timed,$(TOP)/extract.time,$(TOP_OPENROAD) -log $(TOP)/extract.log flow/top/extract.tcl) > /dev/null
 	@cat $(TOP)/extract.time
 
-$(eval $(call top_stage,eco,$(TOP)/stamps/extract.sha,$(TOP)/route_detail.odb $(TOP)/extract_slow.spef,flow/top/partition_diodes.tcl flow/tie_rule.tcl $(TOP_SDC)))
+$(eval $(call top_stage,eco,$(TOP)/stamps/extract.sha,$(TOP)/route_detail.odb $(TOP)/extract_slow.spef,flow/top/partition_diodes.tcl flow/tie_rule.tcl flow/top/violations.tcl $(TOP_SDC)))
 $(eval $(call top_stage,final,$(TOP)/stamps/eco.sha,$(TOP)/eco.odb,$(TOP_SDC)))
 
 floorplan-top: $(TOP)/floorplan.odb
