@@ -69,6 +69,45 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# The partitions' ports leave their corridors on every Metal4 track, and the strips in front of
+# the corridors hold no cells (flow/top/floorplan.tcl). A TopMetal1 strap that ends in such a
+# strip drops a via stack to the rails there, 5.6 um wide on Metal2 to Metal5, 4.4 um from the
+# partition's edge: in run r13 the router kept two shorts between port nets of partition 0 beside
+# one. The stacks and their pads inside the strips go. The rails there feed no cell, and each
+# strap is fed by its stacks beyond the strip.
+set strips {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] != 0} continue
+    set box [$blockage getBBox]
+    foreach index {0 1 2 3} {
+        set edge [$partition($index) getBBox]
+        if {[$box yMin] == [$edge yMax] || [$box yMax] == [$edge yMin]} {
+            lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            break
+        }
+    }
+}
+if {[llength $strips] != 4} {
+    error "pdn: [llength $strips] fan-out strips found, not 4"
+}
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} continue
+            foreach strip $strips {
+                lassign $strip x1 y1 x2 y2
+                if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed vias and pads removed in the fan-out strips"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
