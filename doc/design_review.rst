@@ -125,7 +125,7 @@ design, and the test or run that covers it. Bench runs are named by their plusar
 Release 2.0 changed the floorplan at both levels and the tie cells. The change plan was reviewed
 in the same way from the requirements and the specification's floorplan and power sections, with
 the plan's figures recomputed and the plan's own trial layouts routed again. A1 to A5 came from
-that review, and A6 and A7 from the runs that followed it.
+that review, and A6 to A8 from the runs that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,11 @@ that review, and A6 and A7 from the runs that followed it.
        keep the rule, and ``make check-diodes`` checks it on the top's final layout.
      - run r12 (the miss), run r13; ``make check-diodes``, ``make check-diodes-bad``,
        ``make antenna-strict``
+   * - A8
+     - serious
+     - A2's fault at the top: a TopMetal1 strap of the top's grid ended in partition 0's fan-out
+       strip and dropped a via stack (5.6 um wide, Metal1 to TopMetal1) 4.4 um above the corridor's
+       westmost ports. The router kept two shorts between three of those port nets through 40
+       iterations and two reroutes of the nets from new guides.
+     - No via or pad of the top's grid inside the fan-out strips, whose rails feed no cell.
+     - run r13 (the shorts), run r16

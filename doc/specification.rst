@@ -603,7 +603,11 @@ feed. The top adds TopMetal1 straps
 in the spine and channels and TopMetal2 horizontal straps over the whole die, joined to the
 partitions' TopMetal1 pins by vias. TopMetal2 carries only power. Its straps are 10 um wide, with
 VDD and VSS 5 um apart in pairs on a 100 um pitch, which keeps the 5 um spacing that the kit
-requires between lines wider than 5 um that run side by side for over 50 um. The static IR-drop
+requires between lines wider than 5 um that run side by side for over 50 um. For the same reason
+as below the partition's corridor, the top's grid has no via or pad inside the four cell-free
+fan-out strips in front of the corridors (168 in release 2.0): a TopMetal1 strap ending in partition
+0's strip dropped a 5.6 um stack to the rails 4.4 um above the corridor's westmost ports, and the
+router kept two shorts between those port nets (run r13). The static IR-drop
 limit of 3% per rail is shared as 1.5% inside a partition and 1.5% at the top.
 
 Verification

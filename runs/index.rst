@@ -219,3 +219,13 @@ files it used.
      - 0
      - 0
      - 288,334 (partition), 272,730 (top), after tree and repair
+   * - :doc:`r13_diode_rule`
+     - 9293071 (r13), 3bff0cc (r15)
+     - both
+     - partition sign-off (PASS), top detailed route (stopped at 2 violations)
+     - +0.179 (top, global route)
+     - 0.00
+     - +0.101 (top, fast, global route)
+     - 0
+     - 2 shorts (top, router)
+     - 257,904 (partition)

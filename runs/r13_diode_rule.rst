@@ -1,5 +1,5 @@
-r13: release run at 9293071, stopped in the top's detailed route
-=================================================================
+r13: release runs at 9293071 and 3bff0cc, stopped in the top's detailed route
+=============================================================================
 
 Run r13 was the release driver of run r12 (``make signoff SIGNOFF_FLAGS=--record`` and the hand-off
 and release steps) in a fresh clone of commit 9293071, with build/ linked to an empty folder, the
@@ -43,4 +43,14 @@ Decided:
   and 31st), and destroys the wires of the nets in its violations and routes them again from new
   guides, two rounds at most, in the route stage and in the ECO (``flow/top/violations.tcl``). On
   run r12's routed top, with r13's three nets named, that ended with 0 violations in about six
-  minutes. Run r15 is the release run at 3bff0cc.
+  minutes. Run r15, the release driver at 3bff0cc, was started.
+* The working build t13 at 3bff0cc's route scripts then showed that this does not cure r13's case:
+  the router ended its 40 iterations at 2 violations, and each of the two rounds that routed the
+  three nets again ended at 2 as well, the same shorts on the same nets.
+* The cause was read from the layout: the TopMetal1 VDD strap at x 750.15 to 756.15 um ends in
+  partition 0's fan-out strip and drops a via stack to the rails at y 762.93 to 764.19 um, 4.4 um
+  above the partition's edge, beside the corridor's westmost ports, taking about 12 upright tracks
+  on Metal2 to Metal5 there. The partition's own grid had met the same fault below its corridor
+  (design review row A2). Commit f430556 leaves out every via and pad of the top's grid inside the
+  four fan-out strips (168), whose rails feed no cell. Run r15 was stopped in the top's detailed
+  route, and run r16 is the release run at f430556.

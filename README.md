@@ -16,9 +16,13 @@ The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of 
 Release 2.0's layouts give SIGNOFF PASS at both levels. In run r12, from a fresh clone with an
 empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, and
 every project check passed but one: the strict antenna check found one top-level gate at a ratio of
-243.5, over the 220 that may stand, which stands in signoff/pending. Run r12 also moved through
-four commits on its way (runs/r12_release.rst). Release 2.0 is therefore not signed off, and
-release 1.1 (commit 9d2ba28, run r11) remains the signed-off release. Release 2.0 takes back area
+243.5, over the 220 that may stand. Run r12 also moved through four commits on its way
+(runs/r12_release.rst). Since then every top gate that a partition output drives has a diode within
+10 um (`make check-diodes`), the top's router stops at 40 iterations and routes the nets of its
+leftover violations again, and the top's grid keeps its via stacks out of the fan-out strips in
+front of the partitions' corridors (runs/r13_diode_rule.rst). The release run of one commit with
+these changes is run r16. Until it passes, release 2.0 is not signed off, and release 1.1 (commit
+9d2ba28, run r11) remains the signed-off release. Release 2.0 takes back area
 that served no function: tie cells are shared by nearby pins, the spine has lost the band it kept
 below its SRAMs, and both outlines are derived again at the same 56%. The partition's die is 3.1%
 smaller and the top's 3.4% smaller than release 1.1's. The RTL and the testbench are release
@@ -33,7 +37,7 @@ commit a8f9747, unless the last column names another source.
 | --- | --- | --- | --- |
 | core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.331 ns (`g_engine[1].u_engine.code_context[9]` to `coder_c[25]`); top +0.069 ns (line-buffer SRAM `A_DOUT[7]` to `line2_next[7]`); flat across both levels +0.062 ns (the top's path) | r12 |
 | hold | 50 ps uncertainty, slow and fast corners | partition +0.054 ns, top +0.074 ns, flat +0.057 ns (fast) | r12 |
-| paths across the partition boundary | flat timing across the hierarchy | setup +2.922 ns (slow), hold +0.168 ns (fast); the comparison with the partition's timing models was not repeated in r12 | r12, `make flat-timing` |
+| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.922 ns (slow), hold +0.168 ns (fast), +0.640 ns (slow); through the partitions' timing models: +2.883, +0.168 and +0.622 ns, the models 39 and 18 ps pessimistic | r12, `make flat-timing`; `make model-timing` at 5c90b87 on r12's layouts |
 | pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r12, sign-off bench |
 | state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r12, `make formal` |
 | partition outline and utilization | 2:1, 56% | 1,468.32 x 734.16 um, 56.1% | r12, `make utilization` |
@@ -45,7 +49,7 @@ commit a8f9747, unless the last column names another source.
 | static IR drop | 3% per rail, 1.5% a level | partition 0.033%, top 0.196% on the workload | r12 |
 | power | | 85.76 mW on the workload at the typical corner, each partition 18.11 mW | r12 |
 | port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.238 ns (`func`, slow), 131 ps; partition 0.108 ns, 112 ps | r12 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 2 gate polygons at 243.5, over the 220 that may stand (`data_q[37]/D`, a partition output net) | r12, listed in signoff/pending |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 2 gate polygons at 243.5, over the 220 that may stand (`data_q[37]/D`, a partition output net, its diode 47 um away); the diode rule that answers it is in the flow from 9293071, and run r16 decides | r12 |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r12 |
 | DRC, LVS | clean | 0 and clean at both levels | r12 |
 | sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks), `brechin_mqc` PASS (30 checks) | r12 |
@@ -176,8 +180,8 @@ Open:
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
-| strict antennas (release 2.0) | 2 gate polygons of `data_q[37]/D` at 243.5 against 220 in run r12, on the net from partition 1's `ck_data[5]`, which the top routes up to Metal5; listed in signoff/pending |
-| release run at one commit | run r12 moved from af299d7 through 9ca11b4, a6f78ec and fc09e70 to a8f9747 while it ran, keeping stages whose inputs had not changed; a release run of one commit from a fresh clone is still to be done |
+| strict antennas (release 2.0) | 2 gate polygons of `data_q[37]/D` at 243.5 against 220 in run r12, on the net from partition 1's `ck_data[5]`, whose diode the legalizer had put 47 um away; the partition-diode rule (design review A7) is in the flow, and its first complete layout is run r16's |
+| release run at one commit | run r12 moved through five commits; runs r13 and r15 were stopped in the top's detailed route (two shorts at partition 0's corridor, design review A8); run r16 at f430556 is the release run of one commit |
 | hold cells and flow buffers | causes found and measured in trials, not changed in release 2.0 (see Hold cells and flow buffers) |
 | top setup margin | +0.069 ns at the top in run r12 (release 1.1: +0.414 ns), on the line-buffer SRAM's read data; the new ECO rule's 24 clock buffer copies and the second setup repair at global route are in this layout |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
@@ -199,6 +203,8 @@ Open:
 | `make gds-partition`, `make gds-top` | the flow of each level to GDS |
 | `make signoff-partition`, `make signoff-top` | the sign-off command at one level (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make flat-timing`, `make scan-sim-partition`, `make scan-sim-top`, `make reset-xcheck`, `make tm2-spacing`, `make antenna-strict`, `make utilization` | the project's own checks |
+| `make check-diodes`, `make check-diodes-bad` | every top gate that a partition output drives has a diode within 10 um on the top's final layout, and the same check on a copy with one diode moved 100 um away, which must fail |
+| `make model-timing` | the top's signed-off netlist and parasitics timed with the partitions as their timing models, beside `make flat-timing`, for the boundary comparison |
 | `make check-ties`, `make check-ties-bad` | every tie net of both final layouts held to the shared-tie rule (fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin), and the same check on a copy of the placed partition that breaks it, which must fail |
 | `make cell-counts`, `make hold-cells`, `make port-clock`, `make sram-crossings` | cell counts and areas by kind, hold cells by the path that they delay and flow buffers by the repair that inserted them, the clock at the top's port registers, and the nets with wires over each top SRAM by layer (`COUNT_BUILD` names another run's build folder for the counts, tables and crossings) |
 
