@@ -91,7 +91,9 @@ foreach inst [$block getInsts] {
 # leaf: in run r12 one FIFO register stood 650 um from its leaf buffer, and its clock pin saw
 # 572 ps of slew. Register and clock gate pins over 300 um from their buffer move to a copy of it
 # placed among them. The tree's own buffers are left alone, since an upper buffer drives its
-# branches from afar by design.
+# branches from afar by design. Far pins that lie far apart get a copy each: in run r16 one copy
+# served a lockup latch and a FIFO register 880 um apart, stood between them, and the register's
+# clock pin saw 162 ps of slew. A pin joins a group whose first pin is within 300 um of it.
 set clock_reach 300.0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || [string match *_split [$inst getName]]} continue
@@ -99,34 +101,51 @@ foreach inst [$block getInsts] {
     set net [$output getNet]
     if {$net eq "NULL"} continue
     lassign [$output getAvgXY] found driver_x driver_y
-    set far {}
+    set reach [expr {$clock_reach * [$block getDbUnitsPerMicron]}]
+    set groups {}
     foreach load [input_loads $net] {
         if {[regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} continue
         lassign [$load getAvgXY] found load_x load_y
-        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $clock_reach * [$block getDbUnitsPerMicron]} {
-            lappend far $load
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $reach} continue
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex [lindex $groups $index] 0] first_x first_y
+            if {abs($load_x - $first_x) + abs($load_y - $first_y) <= $reach} {
+                lset groups $index end+1 [list $load_x $load_y $load]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list [list $load_x $load_y $load]]
         }
     }
-    if {![llength $far]} continue
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_reach"]
-    set reach_net [odb::dbNet_create $block "[$net getName]_reach"]
-    $reach_net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm X] connect $reach_net
-    set x 0
-    set y 0
-    foreach load $far {
-        lassign [$load getAvgXY] found load_x load_y
-        incr x $load_x
-        incr y $load_y
-        $load disconnect
-        $load connect $reach_net
+    set count 0
+    foreach group $groups {
+        set suffix [expr {$count == 0 ? "_reach" : "_reach$count"}]
+        incr count
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+        set reach_net [odb::dbNet_create $block "[$net getName]$suffix"]
+        $reach_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $reach_net
+        set x 0
+        set y 0
+        foreach member $group {
+            lassign $member load_x load_y load
+            incr x $load_x
+            incr y $load_y
+            $load disconnect
+            $load connect $reach_net
+        }
+        place_beside $copy [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        lappend padded [$copy getName]
+        incr clock_splits
+        puts "eco: [$inst getName] had [llength $group] loads over $clock_reach um away together, moved to [$copy getName]"
     }
-    place_beside $copy [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-    lappend padded [$copy getName]
-    lappend moved [$inst getName]
-    incr clock_splits
-    puts "eco: [$inst getName] had [llength $far] loads over $clock_reach um away, moved to [$copy getName]"
+    if {$count} {
+        lappend moved [$inst getName]
+    }
 }
 
 # lockup latches beside their clock leaf's buffer
