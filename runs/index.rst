@@ -229,3 +229,13 @@ files it used.
      - 0
      - 2 shorts (top, router)
      - 257,904 (partition)
+   * - :doc:`r16_release`
+     - f430556 (r16), ad29b0a (t17, from r16's route)
+     - both
+     - GDS, partition SIGNOFF PASS; top SIGNOFF FAIL on one clock pin's slew (r16), SIGNOFF PASS (t17)
+     - +0.331 (partition), +0.110 (top, r16), +0.085 (top, t17)
+     - 0.00
+     - +0.054, +0.067 (fast)
+     - 0
+     - 0
+     - 288,334 (partition), 272,557 (top), after tree and repair

@@ -11,18 +11,20 @@ two-port 1024x32 appears in no view that the flow reads and in no hand-off view.
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
-The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r12.
+The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r12; run r16's
+layouts differ from them only in the top's diodes, grid vias in the fan-out strips and ECO cells.
 
-Release 2.0's layouts give SIGNOFF PASS at both levels. In run r12, from a fresh clone with an
-empty build folder, `signoff` gave SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, and
-every project check passed but one: the strict antenna check found one top-level gate at a ratio of
-243.5, over the 220 that may stand. Run r12 also moved through four commits on its way
-(runs/r12_release.rst). Since then every top gate that a partition output drives has a diode within
-10 um (`make check-diodes`), the top's router stops at 40 iterations and routes the nets of its
-leftover violations again, and the top's grid keeps its via stacks out of the fan-out strips in
-front of the partitions' corridors (runs/r13_diode_rule.rst). The release run of one commit with
-these changes is run r16. Until it passes, release 2.0 is not signed off, and release 1.1 (commit
-9d2ba28, run r11) remains the signed-off release. Release 2.0 takes back area
+Release 2.0 is not signed off yet, and release 1.1 (commit 9d2ba28, run r11) remains the
+signed-off release. Run r16, the release run of one commit (f430556) from a fresh clone with an
+empty build folder, gave SIGNOFF PASS for `mqc_partition` (also with `--release`), and every
+project check passed, the strict antenna check among them (0 gates over the rule, where run r12
+had one at 243.5). The top's sign-off failed one item: one FIFO register's clock pin at 162.42 ps
+of slew, over its 150 ps. Commit ad29b0a removes the cause in the top's ECO, and working run t17,
+that ECO on r16's routed top, gave SIGNOFF PASS for `brechin_mqc` with 98.5 ps (runs/r16_release.rst).
+Run r17 is the release run of ad29b0a. Since run r12 every top gate that a partition output drives
+has a diode within 10 um (`make check-diodes`), the top's grid keeps its via stacks out of the
+fan-out strips in front of the partitions' corridors, and the top's router stops at 40 iterations
+and routes the nets of any leftover violation again (runs/r13_diode_rule.rst). Release 2.0 takes back area
 that served no function: tie cells are shared by nearby pins, the spine has lost the band it kept
 below its SRAMs, and both outlines are derived again at the same 56%. The partition's die is 3.1%
 smaller and the top's 3.4% smaller than release 1.1's. The RTL and the testbench are release
@@ -30,29 +32,31 @@ smaller and the top's 3.4% smaller than release 1.1's. The RTL and the testbench
 
 ## Targets and results
 
-Figures come from run r12 (runs/index.rst and runs/r12_release.rst), whose layouts are those of
-commit a8f9747, unless the last column names another source.
+Figures come from run r16 (runs/index.rst and runs/r16_release.rst), whose layouts are those of
+commit f430556, unless the last column names another source. Run t17 is r16's routed top with the
+ECO of ad29b0a.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.331 ns (`g_engine[1].u_engine.code_context[9]` to `coder_c[25]`); top +0.069 ns (line-buffer SRAM `A_DOUT[7]` to `line2_next[7]`); flat across both levels +0.062 ns (the top's path) | r12 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.054 ns, top +0.074 ns, flat +0.057 ns (fast) | r12 |
-| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.922 ns (slow), hold +0.168 ns (fast), +0.640 ns (slow); through the partitions' timing models: +2.883, +0.168 and +0.622 ns, the models 39 and 18 ps pessimistic | r12, `make flat-timing`; `make model-timing` at 5c90b87 on r12's layouts |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r12, sign-off bench |
-| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r12, `make formal` |
-| partition outline and utilization | 2:1, 56% | 1,468.32 x 734.16 um, 56.1% | r12, `make utilization` |
-| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top); release 2.0's fixed outlines | 1,077,982 um2, 5,436,312 um2 | r12 |
-| top channels | at most 25 um | 24 um (24.36 um south) | r12 floorplan |
-| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (604 and 380 ties) | r12, `make check-ties` |
-| partition cells | about 13,000 | 13,377 synthesized, 16,328 placed | r12, sign-off |
-| top cells | about 11,000 | 8,029 synthesized, 12,218 placed | r12, sign-off |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.033%, top 0.196% on the workload | r12 |
-| power | | 85.76 mW on the workload at the typical corner, each partition 18.11 mW | r12 |
-| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.238 ns (`func`, slow), 131 ps; partition 0.108 ns, 112 ps | r12 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 2 gate polygons at 243.5, over the 220 that may stand (`data_q[37]/D`, a partition output net, its diode 47 um away); the diode rule that answers it is in the flow from 9293071, and run r16 decides | r12 |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r12 |
-| DRC, LVS | clean | 0 and clean at both levels | r12 |
-| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks), `brechin_mqc` PASS (30 checks) | r12 |
+| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.331 ns (`g_engine[1].u_engine.code_context[9]` to `coder_c[25]`); top +0.110 ns (line-buffer SRAM `A_DOUT[7]` to `line2_next[7]`), +0.085 ns in t17; flat across both levels +0.104 ns (the top's path) | r16, t17 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.054 ns, top +0.067 ns, flat +0.058 ns (fast) | r16 |
+| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.825 ns (slow, reset recovery), hold +0.156 ns (fast), +0.605 ns (slow); through the partitions' timing models: +2.784, +0.157 and +0.592 ns | r16, `make flat-timing`, `make model-timing` |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r16, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r16, `make formal` |
+| partition outline and utilization | 2:1, 56% | 1,468.32 x 734.16 um, 56.1% | r16, `make utilization` |
+| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top); release 2.0's fixed outlines | 1,077,982 um2, 5,436,312 um2 | r16 |
+| top channels | at most 25 um | 24 um (24.36 um south) | r16 floorplan |
+| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (604 and 380 ties) | r16, `make check-ties` |
+| partition diodes | a diode within 10 um of every top gate that a partition output drives | 167 gates, farthest diode 9.6 um | r16, `make check-diodes` |
+| partition cells | about 13,000 | 13,377 synthesized, 16,328 placed | r16, sign-off |
+| top cells | about 11,000 | 8,029 synthesized, 12,221 placed | r16, `make cell-counts` |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.033%, top 0.205% on the workload | r16 |
+| power | | 85.78 mW on the workload at the typical corner, each partition 18.11 mW | r16 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.268 ns (`func`, slow); clock slew 162.42 ps at one FIFO register in r16 (failed), 98.5 ps in t17; partition 0.108 ns, 112 ps | r16, t17 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 0 gate polygons over the rule (r12: 2 at 243.5 on `data_q[37]/D`, whose diode the legalizer had put 47 um away) | r16, `make antenna-strict` |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r16 |
+| DRC, LVS | clean | 0 and clean at both levels | r16 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`); `brechin_mqc` FAIL on the one clock pin in r16, PASS (31 checks) in t17 | r16, t17 |
 
 ## Area against release 1.1
 
@@ -180,10 +184,9 @@ Open:
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
-| strict antennas (release 2.0) | 2 gate polygons of `data_q[37]/D` at 243.5 against 220 in run r12, on the net from partition 1's `ck_data[5]`, whose diode the legalizer had put 47 um away; the partition-diode rule (design review A7) is in the flow, and its first complete layout is run r16's |
-| release run at one commit | run r12 moved through five commits; runs r13 and r15 were stopped in the top's detailed route (two shorts at partition 0's corridor, design review A8); run r16 at f430556 is the release run of one commit |
+| release 2.0 sign-off | run r16 at f430556 ran through at one commit and failed one item of the top's sign-off (a clock pin at 162.42 ps); the fix at ad29b0a passed in working run t17, and release run r17 at ad29b0a is to confirm it; runs r13 and r15 were stopped in the top's detailed route (design review A8) |
 | hold cells and flow buffers | causes found and measured in trials, not changed in release 2.0 (see Hold cells and flow buffers) |
-| top setup margin | +0.069 ns at the top in run r12 (release 1.1: +0.414 ns), on the line-buffer SRAM's read data; the new ECO rule's 24 clock buffer copies and the second setup repair at global route are in this layout |
+| top setup margin | +0.110 ns at the top in run r16 and +0.085 ns in t17 (release 1.1: +0.414 ns), on the line-buffer SRAM's read data |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
 
 ## Use
@@ -218,15 +221,16 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 | --- | --- | --- | --- |
 | 1.0 | 965af7e | r10 | SIGNOFF PASS at both levels, also with `--release`; hand-off views |
 | 1.1 | 9d2ba28 | r11 | SIGNOFF PASS at both levels, also with `--release`; hand-off views; `make bench-seeds` 120 of 120 |
-| 2.0 (not signed off) | a8f9747 for the layouts | r12 | SIGNOFF PASS at both levels; every project check but the strict antenna check passed; hand-off views; smaller outlines (partition 3.1%, top 3.4%) |
+| 2.0 (not signed off) | f430556, then ad29b0a | r12, r16, t17, r17 | r12: SIGNOFF PASS at both levels, strict antenna check failed, five commits; r16 (one commit): partition PASS, top FAIL on one clock pin, every project check passed, hand-off views; t17: the top PASS with ad29b0a's ECO; r17: the release run of ad29b0a; smaller outlines (partition 3.1%, top 3.4%) |
 
 Runs r10 and r11 each built their commit from a fresh clone with an empty build folder: `make
 signoff`, `make handoff`, `make handoff-readback` and `make release`, with signoff/pending empty.
 No hand-off view names the withdrawn two-port 1024x32. Release 1.1 changes only the testbench, its
 documents and make targets, and its layouts are release 1.0's. Release 1.1's layout stays
 buildable from commit 9d2ba28. Release 2.0 changes the floorplan, tie, global-route and ECO
-scripts of both levels and no RTL or testbench file; its run r12 did not run through at one commit
-(runs/r12_release.rst).
+scripts of both levels and no RTL or testbench file. Its run r12 did not run through at one commit
+(runs/r12_release.rst); run r16 did, with signoff/pending empty, and failed one item of the top's
+sign-off (runs/r16_release.rst). runs/signoff.csv holds run r16's `--record` figures.
 
 ## Documents
 
