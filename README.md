@@ -152,7 +152,8 @@ that agreed with flat timing on the boundary in run r11; the hand-off views of b
 their manifest, release check and read-back; flat timing; the scan shift simulation on both final
 netlists; the reset X-check; the TopMetal2 spacing check; cell counts with areas, the hold-cell and
 flow-buffer tables and the port-register clock report; the shared tie cells and their check; the
-release 2.0 outlines; and the CI checks. The SDC sets no limit on clock-path slew, so no own
+partition-diode rule and its check; the boundary comparison of the timing models with flat timing
+(`make model-timing`); the release 2.0 outlines; and the CI checks. The SDC sets no limit on clock-path slew, so no own
 slew script is needed beside sign-off's clock checks.
 
 The top's `func` constraints hold the partitions' `scan_out` pins at 0, because each partition
