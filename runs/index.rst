@@ -239,3 +239,13 @@ files it used.
      - 0
      - 0
      - 288,334 (partition), 272,557 (top), after tree and repair
+   * - :doc:`r17_release`
+     - ad29b0a
+     - both
+     - release run: GDS, SIGNOFF PASS at both levels (also with --release), every project check passed, hand-off views
+     - +0.331 (partition), +0.085 (top)
+     - 0.00
+     - +0.054, +0.067 (fast)
+     - 0
+     - 0
+     - 288,334 (partition), 272,639 (top), after tree and repair

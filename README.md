@@ -11,20 +11,17 @@ two-port 1024x32 appears in no view that the flow reads and in no hand-off view.
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
-The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r12; run r16's
-layouts differ from them only in the top's diodes, grid vias in the fan-out strips and ECO cells.
+The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r17.
 
-Release 2.0 is not signed off yet, and release 1.1 (commit 9d2ba28, run r11) remains the
-signed-off release. Run r16, the release run of one commit (f430556) from a fresh clone with an
-empty build folder, gave SIGNOFF PASS for `mqc_partition` (also with `--release`), and every
-project check passed, the strict antenna check among them (0 gates over the rule, where run r12
-had one at 243.5). The top's sign-off failed one item: one FIFO register's clock pin at 162.42 ps
-of slew, over its 150 ps. Commit ad29b0a removes the cause in the top's ECO, and working run t17,
-that ECO on r16's routed top, gave SIGNOFF PASS for `brechin_mqc` with 98.5 ps (runs/r16_release.rst).
-Run r17 is the release run of ad29b0a. Since run r12 every top gate that a partition output drives
-has a diode within 10 um (`make check-diodes`), the top's grid keeps its via stacks out of the
-fan-out strips in front of the partitions' corridors, and the top's router stops at 40 iterations
-and routes the nets of any leftover violation again (runs/r13_diode_rule.rst). Release 2.0 takes back area
+Release 2.0 (commit ad29b0a, run r17) is signed off. In run r17, the release run of that one
+commit from a fresh clone with an empty build folder and signoff/pending empty, `signoff` gave
+SIGNOFF PASS for `mqc_partition` and for `brechin_mqc`, also with `--release`, every project check
+passed (`make signoff`: 21 of 21 steps, the strict antenna check among them), and the hand-off views
+were written and read back (runs/r17_release.rst). On the way from run r12, every top gate that a
+partition output drives got a diode within 10 um (`make check-diodes`), the top's grid keeps its via
+stacks out of the fan-out strips in front of the partitions' corridors, the top's router stops at
+40 iterations and routes the nets of any leftover violation again, and the ECO gives far groups of
+clock pins a buffer copy each (runs/r13_diode_rule.rst, runs/r16_release.rst). Release 2.0 takes back area
 that served no function: tie cells are shared by nearby pins, the spine has lost the band it kept
 below its SRAMs, and both outlines are derived again at the same 56%. The partition's die is 3.1%
 smaller and the top's 3.4% smaller than release 1.1's. The RTL and the testbench are release
@@ -32,66 +29,65 @@ smaller and the top's 3.4% smaller than release 1.1's. The RTL and the testbench
 
 ## Targets and results
 
-Figures come from run r16 (runs/index.rst and runs/r16_release.rst), whose layouts are those of
-commit f430556, unless the last column names another source. Run t17 is r16's routed top with the
-ECO of ad29b0a.
+Figures come from run r17 (runs/index.rst and runs/r17_release.rst), whose layouts are those of
+commit ad29b0a, unless the last column names another source.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.331 ns (`g_engine[1].u_engine.code_context[9]` to `coder_c[25]`); top +0.110 ns (line-buffer SRAM `A_DOUT[7]` to `line2_next[7]`), +0.085 ns in t17; flat across both levels +0.104 ns (the top's path) | r16, t17 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.054 ns, top +0.067 ns, flat +0.058 ns (fast) | r16 |
-| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.825 ns (slow, reset recovery), hold +0.156 ns (fast), +0.605 ns (slow); through the partitions' timing models: +2.784, +0.157 and +0.592 ns | r16, `make flat-timing`, `make model-timing` |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r16, sign-off bench |
-| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r16, `make formal` |
-| partition outline and utilization | 2:1, 56% | 1,468.32 x 734.16 um, 56.1% | r16, `make utilization` |
-| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top); release 2.0's fixed outlines | 1,077,982 um2, 5,436,312 um2 | r16 |
-| top channels | at most 25 um | 24 um (24.36 um south) | r16 floorplan |
-| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (604 and 380 ties) | r16, `make check-ties` |
-| partition diodes | a diode within 10 um of every top gate that a partition output drives | 167 gates, farthest diode 9.6 um | r16, `make check-diodes` |
-| partition cells | about 13,000 | 13,377 synthesized, 16,328 placed | r16, sign-off |
-| top cells | about 11,000 | 8,029 synthesized, 12,221 placed | r16, `make cell-counts` |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.033%, top 0.205% on the workload | r16 |
-| power | | 85.78 mW on the workload at the typical corner, each partition 18.11 mW | r16 |
-| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.268 ns (`func`, slow); clock slew 162.42 ps at one FIFO register in r16 (failed), 98.5 ps in t17; partition 0.108 ns, 112 ps | r16, t17 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 0 gate polygons over the rule (r12: 2 at 243.5 on `data_q[37]/D`, whose diode the legalizer had put 47 um away) | r16, `make antenna-strict` |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r16 |
-| DRC, LVS | clean | 0 and clean at both levels | r16 |
-| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`); `brechin_mqc` FAIL on the one clock pin in r16, PASS (31 checks) in t17 | r16, t17 |
+| core clock | 115 MHz (8.695 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.331 ns (`g_engine[1].u_engine.code_context[9]` to `coder_c[25]`); top +0.085 ns (line-buffer SRAM `A_DOUT[7]` to `line2_next[7]`); flat across both levels +0.078 ns (the top's path) | r17 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.054 ns, top +0.067 ns, flat +0.058 ns (fast) | r17 |
+| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.811 ns (slow, reset recovery), hold +0.157 ns (fast), +0.612 ns (slow); through the partitions' timing models: +2.776, +0.158 and +0.599 ns | r17, `make flat-timing`, `make model-timing` |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r17, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r17, `make formal` |
+| partition outline and utilization | 2:1, 56% | 1,468.32 x 734.16 um, 56.1% | r17, `make utilization` |
+| die area | at most 1,113,000 um2 (partition), 5,627,000 um2 (top); release 2.0's fixed outlines | 1,077,982 um2, 5,436,312 um2 | r17 |
+| top channels | at most 25 um | 24 um (24.36 um south) | r17 floorplan |
+| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (604 and 379 ties) | r17, `make check-ties` |
+| partition diodes | a diode within 10 um of every top gate that a partition output drives | 167 gates, farthest diode 9.6 um | r17, `make check-diodes` |
+| partition cells | about 13,000 | 13,377 synthesized, 16,328 placed | r17, sign-off |
+| top cells | about 11,000 | 8,029 synthesized, 12,223 placed | r17, sign-off |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.033%, top 0.205% on the workload | r17 |
+| power | | 85.77 mW on the workload at the typical corner, each partition 18.11 mW | r17 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.267 ns (`func`, slow), 98.5 ps (run r16 failed here at 162.42 ps); partition 0.108 ns, 112 ps | r17 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 0 gate polygons over the rule (r12: 2 at 243.5 on `data_q[37]/D`, whose diode the legalizer had put 47 um away) | r17, `make antenna-strict` |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r17 |
+| DRC, LVS | clean | 0 and clean at both levels | r17 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r17 |
 
 ## Area against release 1.1
 
-Counted by `make cell-counts`, `make utilization` and `signoff` on runs r11 (release 1.1) and r12
+Counted by `make cell-counts`, `make utilization` and `signoff` on runs r11 (release 1.1) and r17
 (release 2.0). Placed cells are every standard cell of the layout except fill. The whole block is
 four partitions and the top.
 
-| Figure | Release 1.1 (r11) | Release 2.0 (r12) |
+| Figure | Release 1.1 (r11) | Release 2.0 (r17) |
 | --- | --- | --- |
 | partition die | 1,491.84 x 745.92 um, 1,112,793 um2 | 1,468.32 x 734.16 um, 1,077,982 um2 (-3.1%) |
 | top die | 3,055.68 x 1,841.34 um, 5,626,546 um2 | 3,008.64 x 1,806.90 um, 5,436,312 um2 (-3.4%) |
 | spine | 301.14 um (79 rows) | 290.22 um (75 rows) |
 | partition utilization (detailed placement) | 56.1% (276,622 um2) | 56.1% (257,904 um2) |
 | top cells at placement | 218,613 um2 | 209,881 um2 |
-| tie cells, partition and top | 3,156 (22,905 um2) and 1,672 (12,135 um2) | 604 (4,384 um2) and 380 (2,758 um2) |
+| tie cells, partition and top | 3,156 (22,905 um2) and 1,672 (12,135 um2) | 604 (4,384 um2) and 379 (2,751 um2) |
 | partition final, placed cells and area | 18,958, 307,847 um2 | 16,328, 288,334 um2 |
-| top final, placed cells and area | 13,272, 278,561 um2 | 12,218, 272,730 um2 |
-| block final (four partitions and the top) | 89,104, 1,509,949 um2 | 77,530, 1,426,066 um2 |
+| top final, placed cells and area | 13,272, 278,561 um2 | 12,223, 272,639 um2 |
+| block final (four partitions and the top) | 89,104, 1,509,949 um2 | 77,535, 1,425,975 um2 |
 | partition hold cells, flow buffers, clock tree, diodes | 538, 1,792, 952, 183 | 497, 1,761, 952, 177 |
-| top hold cells, flow buffers, clock tree, diodes | 883, 1,925, 974, 450 | 971, 1,974, 1,049, 476 |
-| nets over the top SRAMs on Metal5 (line buffer, FIFO) | 5, 1 | 14, 7 (and 1, 5 on TopMetal1) |
-| WNS, hold: partition, top, flat | +0.504, +0.099; +0.414, +0.090; +0.504, +0.090 ns | +0.331, +0.054; +0.069, +0.074; +0.062, +0.057 ns |
-| power (typical corner, workload) | 85.57 mW, partition 18.18 mW | 85.76 mW, partition 18.11 mW |
-| static IR drop, partition and top | 0.043%, 0.64% | 0.033%, 0.196% |
-| detailed routing, partition and top | 1,280 s, 2,022 s | 1,435 s, 2,616 s |
+| top hold cells, flow buffers, clock tree, diodes | 883, 1,925, 974, 450 | 961, 1,972, 1,053, 490 |
+| nets over the top SRAMs on Metal5 (line buffer, FIFO) | 5, 1 | 14, 7 (and 1, 5 on TopMetal1), counted on run r12's layout |
+| WNS, hold: partition, top, flat | +0.504, +0.099; +0.414, +0.090; +0.504, +0.090 ns | +0.331, +0.054; +0.085, +0.067; +0.078, +0.058 ns |
+| power (typical corner, workload) | 85.57 mW, partition 18.18 mW | 85.77 mW, partition 18.11 mW |
+| static IR drop, partition and top | 0.043%, 0.64% | 0.033%, 0.205% |
+| detailed routing, partition and top | 1,280 s, 2,022 s | 1,902 s, 656 s (r12: 1,435 s, 2,616 s) |
 
-The placed area by kind of every level and stage is in `make cell-counts` (run r12):
+The placed area by kind of every level and stage is in `make cell-counts` (run r17):
 
 | Level | Logic | Flip-flops | Clock gates | Ties | Flow buffers | Clock tree | Hold cells | Diodes | Placed (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | partition, synthesized | 94,138 | 116,593 | 5,490 | 15 | 0 | 0 | 0 | 0 | 216,237 |
 | partition, final | 83,931 | 151,141 | 5,490 | 4,384 | 13,009 | 21,185 | 8,114 | 963 | 288,334 |
 | top, synthesized | 53,772 | 109,098 | 2,067 | 15 | 0 | 0 | 0 | 0 | 164,951 |
-| top, final | 48,102 | 141,427 | 2,067 | 2,758 | 25,313 | 34,472 | 15,856 | 2,591 | 272,730 |
-| block, final | 383,826 | 745,991 | 24,027 | 20,294 | 77,349 | 119,212 | 48,312 | 6,443 | 1,426,066 |
+| top, final | 48,092 | 141,425 | 2,067 | 2,751 | 25,233 | 34,566 | 15,693 | 2,667 | 272,639 |
+| block, final | 383,816 | 745,989 | 24,027 | 20,287 | 77,269 | 119,306 | 48,149 | 6,519 | 1,425,975 |
 
 The synthesized block (61,537 cells) meets the estimate of about 63,000. Sign-off's
 `all_levels_cells` figure counts the synthesized cells without buffers: 56,679. The flip-flops are
@@ -100,23 +96,23 @@ The synthesized block (61,537 cells) meets the estimate of about 63,000. Sign-of
 ## Hold cells and flow buffers
 
 `make hold-cells` sorts the hold cells of each final layout by the path that they delay, and the
-flow buffers by the repair that inserted them (run r12):
+flow buffers by the repair that inserted them (run r17):
 
 | Hold cells by path | Partition | Top |
 | --- | --- | --- |
-| SRAM inputs | 309 (5,044 um2) | 234 (3,821 um2) |
-| scan shift | 127 (2,074 um2) | 571 (9,324 um2) |
-| ports | 57 (931 um2) | 49 (800 um2) |
-| flip-flop to flip-flop | 4 (65 um2) | 117 (1,911 um2) |
+| SRAM inputs | 309 (5,044 um2) | 233 (3,805 um2) |
+| scan shift | 127 (2,074 um2) | 568 (9,275 um2) |
+| ports | 57 (931 um2) | 48 (784 um2) |
+| flip-flop to flip-flop | 4 (65 um2) | 112 (1,829 um2) |
 
 | Flow buffers by repair | Partition | Top |
 | --- | --- | --- |
 | port buffers (`buffer_ports`) | 93 | 138 |
-| `repair_design`, fanout | 440 | 1,028 |
-| `repair_design`, wire, slew, capacitance, length | 0 | 797 |
+| `repair_design`, fanout | 440 | 1,030 |
+| `repair_design`, wire, slew, capacitance, length | 0 | 794 |
 | timing-driven global placement | 1,207 | 0 |
 | `repair_timing` | 13 | 2 |
-| the flow's own (scan ports, ECO SRAM buffers) | 8 | 9 |
+| the flow's own (scan ports, ECO SRAM buffers) | 8 | 8 |
 
 Causes were looked for on run r11's layouts, with trial runs of the clock-tree and repair stages on
 copies of its databases, every margin unchanged. No change was made in release 2.0, for the
@@ -185,9 +181,8 @@ Open:
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | setup at the fast corner reads 68 ps worse through the partition models than flat, and the reset input's recovery 25 ps, both on the safe side; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured; the top's own model keeps its input checks within 28 ps of sign-off and its outputs within 71 ps |
-| release 2.0 sign-off | run r16 at f430556 ran through at one commit and failed one item of the top's sign-off (a clock pin at 162.42 ps); the fix at ad29b0a passed in working run t17, and release run r17 at ad29b0a is to confirm it; runs r13 and r15 were stopped in the top's detailed route (design review A8) |
 | hold cells and flow buffers | causes found and measured in trials, not changed in release 2.0 (see Hold cells and flow buffers) |
-| top setup margin | +0.110 ns at the top in run r16 and +0.085 ns in t17 (release 1.1: +0.414 ns), on the line-buffer SRAM's read data |
+| top setup margin | +0.085 ns at the top in run r17 (release 1.1: +0.414 ns), on the line-buffer SRAM's read data |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
 
 ## Use
@@ -222,7 +217,7 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 | --- | --- | --- | --- |
 | 1.0 | 965af7e | r10 | SIGNOFF PASS at both levels, also with `--release`; hand-off views |
 | 1.1 | 9d2ba28 | r11 | SIGNOFF PASS at both levels, also with `--release`; hand-off views; `make bench-seeds` 120 of 120 |
-| 2.0 (not signed off) | f430556, then ad29b0a | r12, r16, t17, r17 | r12: SIGNOFF PASS at both levels, strict antenna check failed, five commits; r16 (one commit): partition PASS, top FAIL on one clock pin, every project check passed, hand-off views; t17: the top PASS with ad29b0a's ECO; r17: the release run of ad29b0a; smaller outlines (partition 3.1%, top 3.4%) |
+| 2.0 | ad29b0a | r17 | SIGNOFF PASS at both levels, also with `--release`; every project check passed (21 of 21 steps, `make bench-seeds` among them); hand-off views; smaller outlines (partition 3.1%, top 3.4%) |
 
 Runs r10 and r11 each built their commit from a fresh clone with an empty build folder: `make
 signoff`, `make handoff`, `make handoff-readback` and `make release`, with signoff/pending empty.
@@ -230,8 +225,9 @@ No hand-off view names the withdrawn two-port 1024x32. Release 1.1 changes only 
 documents and make targets, and its layouts are release 1.0's. Release 1.1's layout stays
 buildable from commit 9d2ba28. Release 2.0 changes the floorplan, tie, global-route and ECO
 scripts of both levels and no RTL or testbench file. Its run r12 did not run through at one commit
-(runs/r12_release.rst); run r16 did, with signoff/pending empty, and failed one item of the top's
-sign-off (runs/r16_release.rst). runs/signoff.csv holds run r16's `--record` figures.
+(runs/r12_release.rst); run r16 did, and failed one item of the top's sign-off (runs/r16_release.rst);
+run r17 did, with signoff/pending empty, and passed. runs/signoff.csv holds run r17's `--record`
+figures.
 
 ## Documents
 
