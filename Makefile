@@ -24,6 +24,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
+# the core clock's period, set once in each level's functional SDC, in ps for synthesis
+sdc_period_ps = $(or $(shell awk '$$1 == "set" && $$2 == "clk_period" {printf "%d", $$3 * 1000 + 0.5}' $(1)),$(error no clk_period in $(1)))
+
 # tool run, with its time and peak memory in a .time file
 define timed
 	/usr/bin/time -o $(1) -f '$(notdir $(basename $(1))): %e s, peak %M KB' $(2)
@@ -55,7 +58,7 @@ PART := $(BUILD)/mqc_partition
 PART_JSON := designs/mqc_partition.json
 PART_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PART_JSON)"))["files"]))')
 PART_SDC := flow/sdc/mqc_partition.func.sdc flow/sdc/mqc_partition.shift.sdc
-PART_PERIOD_PS := 8695
+PART_PERIOD_PS := $(call sdc_period_ps,flow/sdc/mqc_partition.func.sdc)
 
 $(PART)/stamps/synth.sha: FORCE $(BUILD)/stamps/views.sha
 	$(call stamp,flow/synth.tcl $(PART_JSON) $(PART_RTL) $(BUILD)/stamps/views.sha,$(TOOL_VERSIONS) $(PART_PERIOD_PS) $(PART_RTL))

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "reg_clk",

@@ -56,3 +56,23 @@ hold-cells:
 .PHONY: sram-crossings
 sram-crossings:
 	$(OPENROAD) -python -exit scripts/sram_crossings.py $(COUNT_BUILD)/brechin_mqc/final.odb 2>&1 | grep "^sram_crossings:"
+
+# setup endpoints of each final layout in func mode at the slow corner, every margin in, sorted by
+# the class of path that ends there, on sign-off's parasitics and standard-cell views
+CLASS_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(BUILD)/path_classes
+	@status=0; for level in mqc_partition brechin_mqc; do \
+		rm -f $(BUILD)/path_classes/$$level.tsv; \
+		CLASS_LEVEL=$$level CLASS_BUILD=$(COUNT_BUILD) CLASS_LIBERTY="$(CLASS_LIBERTY)" \
+		CLASS_SPEF=$(COUNT_BUILD)/$$level/signoff/parasitics/slow_1p08V_125C.spef \
+		CLASS_SDC=flow/sdc/$$level.func.sdc CLASS_OUT=$(BUILD)/path_classes/$$level.tsv \
+			$(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(BUILD)/path_classes/$$level.log \
+			scripts/path_classes.tcl > /dev/null \
+			|| { tail -3 $(BUILD)/path_classes/$$level.log; echo "path-classes: no table of $$level"; status=1; }; \
+		cat $(BUILD)/path_classes/$$level.tsv 2>/dev/null || status=1; \
+		echo; \
+	done; exit $$status

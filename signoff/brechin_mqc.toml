@@ -91,3 +91,8 @@ reason = "the register port takes word addresses, so address bits 1:0 are ignore
 figure = "die_area_um2"
 min = 5436200
 max = 5436400
+
+# release 3.0's speed grade, 125 MHz; the SDC sets the period once
+[[goal]]
+figure = "period_ns"
+max = 8.0

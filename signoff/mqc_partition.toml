@@ -21,8 +21,8 @@ sdc = ["flow/sdc/mqc_partition.shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 3.478]
-output_ns = [0.0, 3.478]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -55,3 +55,8 @@ reason = "the port belongs to the partition's test interface; the top re-times t
 figure = "die_area_um2"
 min = 1077900
 max = 1078000
+
+# release 3.0's speed grade, 125 MHz; the SDC sets the period once
+[[goal]]
+figure = "period_ns"
+max = 8.0

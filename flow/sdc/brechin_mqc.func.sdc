@@ -1,5 +1,6 @@
 # core clock
-create_clock -name clk -period 8.695 [get_ports clk]
+set clk_period 8.000
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # register port clock
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
@@ -75,7 +76,7 @@ set_output_delay {*}$register -min 0.0 $register_out
 # Both resets assert asynchronously and are released through a reset_sync in each domain, so no
 # clock times them at the port. The bound of one core period makes every synchronizer see the
 # assertion within a core cycle, and hold is left out because release is re-timed inside.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # register port crossings
@@ -83,7 +84,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # data are held stable while it is up. One core period bounds every path into the core, which is
 # less than the two edges that the synchronizer takes, so the held words settle before the core
 # samples them. Hold is meaningless between asynchronous clocks.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The acknowledge crosses through a two-flop synchronizer, and the read data is held stable while

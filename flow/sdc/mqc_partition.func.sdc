@@ -1,5 +1,6 @@
 # core clock
-create_clock -name clk -period 8.695 [get_ports clk]
+set clk_period 8.000
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -20,7 +21,7 @@ set_load 0.010 [all_outputs]
 # the top owns 40% of the period at every partition port, counted from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set top_share 3.478
+set top_share [expr {0.4 * $clk_period}]
 
 # window port
 set window_inputs [get_ports {part_id* win_valid win_sor win_eor win_colors* win_pixels* win_current*}]

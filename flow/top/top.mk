@@ -4,7 +4,7 @@ TOP := $(BUILD)/brechin_mqc
 TOP_JSON := design.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC := flow/sdc/brechin_mqc.func.sdc flow/sdc/brechin_mqc.shift.sdc
-TOP_PERIOD_PS := 8695
+TOP_PERIOD_PS := $(call sdc_period_ps,flow/sdc/brechin_mqc.func.sdc)
 TOP_THREADS := 8
 TOP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 
