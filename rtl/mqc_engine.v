@@ -179,7 +179,8 @@ module mqc_engine (
     reg        select_write;
     reg        select_past1;
     reg        select_past2;
-    reg        select_word;
+    reg        select_word0;
+    reg        select_word1;
     reg        select_initial;
     reg [31:0] bank0_word;
     reg [31:0] bank1_word;
@@ -246,7 +247,8 @@ module mqc_engine (
         select_write <= match_write;
         select_past1 <= ~match_write & match_past1;
         select_past2 <= ~match_write & ~match_past1 & match_past2;
-        select_word <= ~match_write & ~match_past1 & ~match_past2 & ~collide;
+        select_word0 <= ~match_write & ~match_past1 & ~match_past2 & ~collide & ~read_context[9];
+        select_word1 <= ~match_write & ~match_past1 & ~match_past2 & ~collide & read_context[9];
         select_initial <= ~match_write & ~match_past1 & ~match_past2 & collide;
     end
 
@@ -274,43 +276,59 @@ module mqc_engine (
     end
 
     // edge 4: code cycle, state selection
-    wire [31:0] word;
-    wire        word_current;
+    // The bank is chosen by the selects registered at edge 3, and each bank word gets its own
+    // epoch check and Qe shift, so that no multiplexer by context bit 9 comes before them.
+    wire        word0_current;
+    wire        word1_current;
+    wire        take_word0;
+    wire        take_word1;
     wire        take_word;
     wire        take_initial;
-    wire [3:0]  word_shift;
+    wire [3:0]  word0_shift;
+    wire [3:0]  word1_shift;
     wire [5:0]  state_index;
     wire        state_mps;
     wire [15:0] state_qe;
     wire [3:0]  state_shift;
 
-    assign word = code_context[9] ? bank1_word : bank0_word;
-    assign word_current = word[31:23] == code_epoch;
-    assign take_word = select_word & word_current;
-    assign take_initial = select_initial | (select_word & ~word_current);
+    assign word0_current = bank0_word[31:23] == code_epoch;
+    assign word1_current = bank1_word[31:23] == code_epoch;
+    assign take_word0 = select_word0 & word0_current;
+    assign take_word1 = select_word1 & word1_current;
+    assign take_word = take_word0 | take_word1;
+    assign take_initial = select_initial | (select_word0 & ~word0_current) | (select_word1 & ~word1_current);
 
-    mqc_engine_shift u_word_shift (
-        .qe    (word[22:7]),
-        .shift (word_shift)
+    mqc_engine_shift u_word0_shift (
+        .qe    (bank0_word[22:7]),
+        .shift (word0_shift)
+    );
+
+    mqc_engine_shift u_word1_shift (
+        .qe    (bank1_word[22:7]),
+        .shift (word1_shift)
     );
 
     assign state_index = ({6{select_write}} & write_index)
                        | ({6{select_past1}} & past1_index)
                        | ({6{select_past2}} & past2_index)
-                       | ({6{take_word}} & word[5:0]);
+                       | ({6{take_word0}} & bank0_word[5:0])
+                       | ({6{take_word1}} & bank1_word[5:0]);
     assign state_mps = (select_write & write_mps)
                      | (select_past1 & past1_mps)
                      | (select_past2 & past2_mps)
-                     | (take_word & word[6]);
+                     | (take_word0 & bank0_word[6])
+                     | (take_word1 & bank1_word[6]);
     assign state_qe = ({16{select_write}} & write_qe)
                     | ({16{select_past1}} & past1_qe)
                     | ({16{select_past2}} & past2_qe)
-                    | ({16{take_word}} & word[22:7])
+                    | ({16{take_word0}} & bank0_word[22:7])
+                    | ({16{take_word1}} & bank1_word[22:7])
                     | ({16{take_initial}} & INITIAL_STATE[22:7]);
     assign state_shift = ({4{select_write}} & write_shift)
                        | ({4{select_past1}} & past1_shift)
                        | ({4{select_past2}} & past2_shift)
-                       | ({4{take_word}} & word_shift)
+                       | ({4{take_word0}} & word0_shift)
+                       | ({4{take_word1}} & word1_shift)
                        | ({4{take_initial}} & INITIAL_SHIFT);
 
     // edge 4: code cycle, MQ coder
