@@ -92,9 +92,9 @@ endef
 $(eval $(call part_stage,floorplan,synth,$(PART)/synth.v))
 $(eval $(call part_stage,pins,floorplan,$(PART)/floorplan.odb))
 $(eval $(call part_stage,pdn,pins,$(PART)/pins.odb))
-$(eval $(call part_stage,place_global,pdn,$(PART)/pdn.odb))
+$(eval $(call part_stage,place_global,pdn,$(PART)/pdn.odb,flow/sram_capture.tcl))
 $(eval $(call part_stage,place_detail,place_global,$(PART)/place_global.odb,flow/share_ties.tcl flow/tie_reach.tcl flow/tie_rule.tcl))
-$(eval $(call part_stage,cts,place_detail,$(PART)/place_detail.odb))
+$(eval $(call part_stage,cts,place_detail,$(PART)/place_detail.odb,flow/sram_capture.tcl))
 $(eval $(call part_stage,route_global,cts,$(PART)/cts.odb,flow/tie_reach.tcl flow/tie_rule.tcl))
 $(eval $(call part_stage,route_detail,route_global,$(PART)/route_global.odb,flow/partition/antenna_diodes.tcl))
 

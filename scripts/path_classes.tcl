@@ -134,7 +134,11 @@ proc path_shape {path_end} {
             set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             set output [expr {[get_property $pin direction] eq "input"}]
         } else {
-            set iterm [$block findITerm [get_full_name $pin]]
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
             if {$iterm eq "NULL"} {
                 continue
             }
@@ -178,7 +182,7 @@ foreach path_end $path_ends {
     set slack [get_property $path_end slack]
     set class [path_class $level $from $to $at_port]
     if {![dict exists $classes $class]} {
-        dict set classes $class [dict create failing 0 endpoints 0 worst $slack from $from to $to \
+        dict set classes $class [dict create failing 0 endpoints 0 tns 0.0 worst $slack from $from to $to \
                                      shape [path_shape $path_end]]
         puts "path_classes: worst path of $class"
         sta::report_path_end $path_end
@@ -187,17 +191,18 @@ foreach path_end $path_ends {
         incr endpoints
         if {$slack < 0} {
             incr failing
+            set tns [expr {$tns + $slack}]
         }
     }
 }
 
 set table [open $::env(CLASS_OUT) w]
 puts $table "# $level, func, slow corner, clk period $period ns, setup endpoints below $limit ns"
-puts $table [join {class endpoints failing worst_ns logic_cells buffers wire_um from to} "\t"]
+puts $table [join {class endpoints failing worst_ns tns_ns logic_cells buffers wire_um from to} "\t"]
 foreach class [lsort [dict keys $classes]] {
     dict with classes $class {
         lassign $shape cells buffers wire
-        puts $table [join [list $class $endpoints $failing [format %.3f $worst] $cells $buffers \
+        puts $table [join [list $class $endpoints $failing [format %.3f $worst] [format %.3f $tns] $cells $buffers \
                                [format %.0f $wire] $from $to] "\t"]
     }
 }

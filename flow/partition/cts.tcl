@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The tree builder puts macros on a tree of their own, balanced apart from
 # the registers, so the memory clock pins leave the clock net here and join
-# the register tree's leaves once it is built.
+# the register tree once it is built.
 set clock_net [[$block findBTerm clk] getNet]
 set memory_clocks {}
 foreach iterm [$clock_net getITerms] {
@@ -33,82 +33,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # net keeps the default rule; the tree's own nets keep their wider spacing.
 $clock_net setNonDefaultRule NULL
 
-# Each memory gets a leaf buffer of its own at its clock pins, driven by the
-# same net as the nearest register leaf buffer on the ungated tree, so its
-# clock arrives with the registers'.
-proc register_leaf {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-proc ungated {net} {
-    global clock_net
-    while {$net ne $clock_net} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 1
-}
-proc fanout {net} {
-    return [expr {[llength [$net getITerms]] - 1}]
-}
-set leaf_buffers {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [register_leaf $net] && [ungated $net]} {
-        lappend leaf_buffers [$driver getInst]
-    }
-}
-
+# Each memory's clock pins get a buffer of their own, ahead of its read-word registers' gate.
 set memories {}
 foreach iterm $memory_clocks {
     dict lappend memories [$iterm getInst] $iterm
 }
-dict for {memory pins} $memories {
-    set x 0
-    set y 0
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x [expr {$pin_x / [llength $pins]}]
-        incr y [expr {$pin_y / [llength $pins]}]
-    }
-    set best ""
-    set best_distance 1e12
-    foreach leaf $leaf_buffers {
-        set parent [[$leaf findITerm A] getNet]
-        if {[fanout $parent] >= $clock_max_fanout} {
-            continue
-        }
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no register leaf buffer can take a sibling for [$memory getName]"
-    }
-    set name [regsub -all {[^A-Za-z0-9_]+} [$memory getName] _]
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$name]
-    set net [odb::dbNet_create $block clknet_memory_$name]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm X] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    puts [format "cts: %s clocked by %s beside %s, %.0f um away" [$memory getName] [$buffer getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
-}
+source flow/sram_capture.tcl
+clock_memories cts $memories $clock_max_fanout
 global_connect
 
 estimate_parasitics -placement

@@ -14,6 +14,10 @@ buffer_ports
 set place_density 0.65
 global_placement -timing_driven -routability_driven -density $place_density
 
+# read-word registers in front of their SRAM pins
+source flow/sram_capture.tcl
+place_sram_captures place_global
+
 # scan chains stitched on the placed flops
 set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
     -scan_enable_name_pattern scan_en -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"

@@ -14,12 +14,10 @@ set block [ord::get_db_block]
 # insertion delay of their timing view, so the view must hold it.
 puts "cts: partition insertion delay [partition_insertion slow] ns at slow"
 
-# The builder would put the SRAMs on the partitions' macro tree, so each SRAM clock pin hands its
-# place on the net to a stand-in flip-flop at the pin while the tree is built, and takes over the
-# stand-in's leaf of the register tree afterwards.
+# The builder would put the SRAMs on the partitions' macro tree, so their clock pins leave the
+# clock net while the tree is built.
 set clock_net [[$block findBTerm clk] getNet]
-set stand_in_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
-set stand_ins {}
+set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
     foreach pin {A_CLK B_CLK} {
@@ -28,12 +26,7 @@ foreach inst [$block getInsts] {
             error "cts: [$inst getName]/$pin is not on the clk port's net"
         }
         $iterm disconnect
-        set stand_in [odb::dbInst_create $block $stand_in_master "cts_stand_in_[llength $stand_ins]"]
-        lassign [$iterm getAvgXY] found x y
-        $stand_in setLocation [expr {$x - [$stand_in_master getWidth] / 2}] [expr {$y - [$stand_in_master getHeight]}]
-        $stand_in setPlacementStatus PLACED
-        [$stand_in findITerm CLK] connect $clock_net
-        lappend stand_ins [list $stand_in $iterm]
+        dict lappend memories $inst $iterm
     }
 }
 
@@ -42,13 +35,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -macro_clustering_max_diameter 200 -distance_between_buffers 100 -repair_clock_nets
 
-foreach pair $stand_ins {
-    lassign $pair stand_in iterm
-    set leaf [[$stand_in findITerm CLK] getNet]
-    odb::dbInst_destroy $stand_in
-    $iterm connect $leaf
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
-}
+# Each SRAM's clock pins get a buffer of their own, ahead of its capture registers' gate.
+source flow/sram_capture.tcl
+clock_memories cts $memories 8
 
 # placement of the tree's buffers
 detailed_placement

@@ -21,6 +21,10 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 # left out and repair buffers their long wires.
 global_placement -density 0.55 -timing_driven -skip_io -pad_left 1 -pad_right 1
 
+# SRAM read-data registers in front of their data pins
+source flow/sram_capture.tcl
+place_sram_captures place
+
 # Top chain k runs from scan_in[k] through the top's own flip-flops into chain k of partition 0,
 # and chain 4 holds the reg_clk flip-flops ahead of the scan_out[4] gate.
 set scan_chain_clocks {clk clk clk clk reg_clk}
