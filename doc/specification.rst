@@ -322,7 +322,7 @@ Clocks
      - Period in ``shift``
      - Domain
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.000 ns (125 MHz)
      - 40.0 ns
      - the whole datapath at both levels
    * - ``reg_clk``
@@ -339,6 +339,133 @@ Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) serve every register group wi
 engine whose color is unused, pipeline stages on their valid bit, palette and configuration loads
 and counters. Their test enable is ``scan_en``. An engine's gates stay open while a write-back, a
 flush or bytes of the engine are pending.
+
+Timing at 125 MHz
+~~~~~~~~~~~~~~~~~
+
+Release 3.0 runs ``clk`` at 8.000 ns, set once in each level's functional SDC, from which the
+synthesis period, the partition's port share (40%, 3.2 ns) and the crossing bounds follow. Release
+2.0 ran it at 8.695 ns (115 MHz) and stays buildable from its commit. The port budgets do not scale
+with the clock, because the paths outside the block do not: 3.5 ns for the pixel input, 4.35 ns for
+the coded output and 9.0 ns each way for the register port. The pipeline, the ports and the 5-cycle
+bound are unchanged.
+
+Release 2.0's routed layouts were timed at 8.000 ns with every margin in (run r18, ``make
+path-classes`` on run r17's databases and sign-off's parasitics, ``func`` at the slow corner). The
+failing endpoints fall into these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ns)
+     - Cause
+     - Change
+   * - engine state loop (edge 4)
+     - 35
+     - -0.364
+     - context bit 9 drives the 32-bit bank multiplexer through five buffers (1.63 ns), then a weak
+       gate on 85 fF (0.88 ns), ahead of the epoch check and the arithmetic
+     - bank-word selects decoded at edge 3, epoch check and Qe shift on each bank word
+   * - line-buffer SRAM read data
+     - 64
+     - -0.610
+     - the SRAM's clock arrives 0.61 ns after its capture registers', whose gated branch the tree
+       builder balanced early, and the data crosses 210 um through two buffers
+     - SRAM clocked ahead of its capture registers' gate, capture registers at the data pins
+   * - output FIFO SRAM read data
+     - 19
+     - -0.335
+     - as above, over 66 um and one buffer
+     - as above
+   * - line buffer and window former
+     - 8
+     - -0.460
+     - clock-gate enables, whose clock arrives about 0.9 ns before the registers', behind a chain of
+       unsized buffers
+     - timing repair at the new period
+   * - merger and output FIFO
+     - 1
+     - -0.356
+     - read address logic ending in a weak gate on a long wire
+     - timing repair at the new period
+   * - input stage, pixel input port, other top paths
+     - 5
+     - -0.240 to -0.109
+     - unsized cells, and 1,695 um of wire from ``pix_valid`` to the beat register
+     - timing repair at the new period
+   * - coded output, partition boundary, register port, chunk packer
+     - 0
+     - +0.043 and more
+     -
+     -
+
+At 8.695 ns the flow's timing repair found no negative slack to work on, so most of the top's
+classes were left with unit-size cells and chains of placement buffers. The SRAM read cycles and the
+code cycle need a change of structure.
+
+SRAM read cycles
+^^^^^^^^^^^^^^^^
+
+The SRAM's clock-to-output is 6.62 ns at the slow corner, 6.95 ns with the 5% derate. With 0.33 to
+0.36 ns of register setup and 260 ps of uncertainty, 0.43 ns of the 8.000 ns period are left for
+the wire to the capture register and for any clock skew between the two, against 1.13 ns at 8.695
+ns. The capture registers are behind clock gates, and the tree builder balances a gate's clock pin
+against the registers, so a gated branch reaches its registers about a gate and a buffer early. In
+release 2.0 each SRAM's clock came from a register leaf, 0.38 ns (partition) and 0.61 ns (top) after
+its capture registers' clock.
+
+Each SRAM's clock pins therefore get a buffer of their own driven by the net on the clock pin of
+the gate that clocks the SRAM's capture registers (one buffer further up where that net is at the
+fanout limit of 8). The SRAM then sees the edge ahead of its capture registers by the gate and the
+gated branch, and its inputs, whose paths had several nanoseconds to spare, gain the same amount
+of hold. Every capture register is placed in front of the data pin that it samples, before
+legalization, so the read data crosses no buffer. The registers and the cycle in which they load
+are the same as in release 2.0: the read words of the engines (``bank0_word``, ``bank1_word``), the
+line buffer's ``line1_next`` and ``line2_next``, and the output FIFO's ``read_data``.
+
+Code cycle
+^^^^^^^^^^
+
+The code cycle (edge 4) starts from registers only: the bank words, the bypass history, A, C, CT and
+B, and the selects that edge 3 registers. In release 2.0 the selects named a bypass source or the
+read word, and context bit 9 then chose the bank, so the bank multiplexer, the epoch compare on its
+output and the Qe shift of the chosen word all came before the interval update. Edge 3 now
+registers ``select_word0`` and ``select_word1``, the read-word select split by context bit 9 of the
+same pixel, and each bank word gets its own epoch compare and leading-zero count. The state then
+comes from one AND-OR level over six one-hot sources (three bypass stages, two bank words and the
+initial state), whose selects are ready one compare after the clock edge.
+
+A select that edge 3 registers belongs to the pixel that edge 3 moves into the code stage, because
+``code_context`` and the selects load on the same gated clock from the same read stage, so
+``select_word0`` equals the old ``select_word`` with context bit 9 low and ``select_word1`` with it
+high. The bank-word register of the other bank is not loaded for that pixel and is never selected.
+Nothing moves between stages, so the state is still written back at edge 5. For pixels m, m + 1
+and m + 2 of one context, with m + 1 in the other bank: edge m + 4 loads m's state into the write
+stage and m + 2 into the read stage, the read stage compares m + 2 with the write stage, and edge
+m + 5 registers ``select_past1`` with both bank-word selects low. In the code cycle of m + 2 the
+state comes from ``past1``, which the same edge m + 5 loaded with m's new state, and m's port-B
+write is sampled at that edge, five edges after m's window.
+
+The interval subtraction, the exchange compare and the late selection among the four results (Qe
+interval, A - Qe with a shift of 0, 1 or 2) stay as they were. The shift of A - Qe is its leading
+zeros, which the subtraction's top carries give, and a separate comparison would end the same carry
+chain, so it would gain no gate. The select nets of the late selection fan out to about 60 bits,
+which the flow's repair buffers as a tree once the path has negative slack to act on.
+
+Not taken
+^^^^^^^^^
+
+Registered pixel input port. The pixel input's worst path at 8.000 ns was -0.109 ns in release
+2.0's layout, unsized logic behind a long wire, and the port's registers have 4.5 ns of the period
+after the 3.5 ns budget. A port register with a skid buffer would put a cycle between ``pix_valid``
+and the beat register and a second register behind ``pix_ready``. It stays in reserve for a path
+that repair cannot close.
+
+Duplicated select registers. After the change above the registered selects drive one AND-OR level
+each, and the long fanouts of the code cycle (the epoch-checked bank select and the late selects)
+are combinational, which duplicated registers cannot split.
 
 Only two signals cross between the clocks, the request and the acknowledge of the register port,
 each through a ``sync_2ff``. The address, write data and write enable are held by the register side

@@ -75,7 +75,7 @@ proc path_class {level from to at_port} {
         if {[string match *u_bank*u_macro* $from]} {
             return "engine SRAM read data"
         }
-        if {[regexp {u_engine\.(coder_|coded_|write_)} $to]
+        if {[regexp {u_engine\.(coder_|coded_|write_|port_b_state)} $to]
             && [regexp {u_engine\.(code_|select_|bank[01]_word|coder_|write_|past[12]_)} $from]} {
             return "engine state loop"
         }
@@ -143,7 +143,7 @@ proc path_shape {path_end} {
                 continue
             }
             set xy [lrange [$iterm getAvgXY] 1 2]
-            set output [$iterm isOutputSignal]
+            set output [expr {[get_property $pin direction] eq "output"}]
             if {$output} {
                 set master [[[$iterm getInst] getMaster] getName]
                 if {[regexp {_(buf|inv)_} $master]} {
