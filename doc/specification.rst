@@ -372,12 +372,12 @@ failing endpoints fall into these classes:
      - 64
      - -0.610
      - the SRAM's clock arrives 0.61 ns after its capture registers', whose gated branch the tree
-       builder balanced early, and the data crosses 210 um through two buffers
+       builder balanced early, and the data crosses 422 um of wire through two buffers
      - SRAM clocked ahead of its capture registers' gate, capture registers at the data pins
    * - output FIFO SRAM read data
      - 19
      - -0.335
-     - as above, over 66 um and one buffer
+     - as above, over 404 um and one buffer
      - as above
    * - line buffer and window former
      - 8
@@ -393,7 +393,7 @@ failing endpoints fall into these classes:
    * - input stage, pixel input port, other top paths
      - 5
      - -0.240 to -0.109
-     - unsized cells, and 1,695 um of wire from ``pix_valid`` to the beat register
+     - unsized cells, and 1,702 um of wire from ``pix_valid`` to the beat register
      - timing repair at the new period
    * - coded output, partition boundary, register port, chunk packer
      - 0

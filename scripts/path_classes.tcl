@@ -134,10 +134,7 @@ proc path_shape {path_end} {
             set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             set output [expr {[get_property $pin direction] eq "input"}]
         } else {
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL"} {
-                continue
-            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
             if {$iterm eq "NULL"} {
                 continue
