@@ -22,7 +22,7 @@ Every port except the register port is synchronous to ``clk``. The register port
    * - ``clk``
      - in
      - 1
-     - core clock, 115 MHz (8.695 ns)
+     - core clock, 125 MHz (8.000 ns)
    * - ``rst_n``
      - in
      - 1

@@ -771,7 +771,7 @@ State loop
 
 ``make state-loop`` builds the testbench with Verilator, adds a bind file that attaches probes to
 the window inputs of every partition and to port B of every state bank, and runs the sustained
-workload (``+test=workload +state_loop``) at 8.695 ns. For each engine the monitor replays the
+workload (``+test=workload +state_loop``) at 8.000 ns. For each engine the monitor replays the
 windows captured at the partition port through a model of the probability states and A, and
 matches every port-B write of a changed state to the window that changed it, by bank, address,
 state index and MPS. A write that no window of the last 12 edges explains, a changed state that is

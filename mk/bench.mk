@@ -16,7 +16,7 @@ PARTITION_RTL := $(call json_list,designs/mqc_partition.json,["files"])
 BENCH_SRAM := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
 	RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 STATE_LOOP_BIND := tb/mqc_state_loop_bind.sv
-STATE_LOOP_ARGS := +verilator+seed+1 +verilator+quiet +test=workload +state_loop +period_ns=8.695
+STATE_LOOP_ARGS := +verilator+seed+1 +verilator+quiet +test=workload +state_loop +period_ns=8.0
 STATE_LOOP_SECONDS := 120
 STATE_LOOP := $(BUILD)/state_loop
 STATE_LOOP_NETLIST ?= $(BUILD)/brechin_mqc/signoff/layout/final.v $(BUILD)/mqc_partition/signoff/layout/final.v

@@ -249,3 +249,13 @@ files it used.
      - 0
      - 0
      - 288,334 (partition), 272,639 (top), after tree and repair
+   * - :doc:`r18_budget`
+     - bbbd262 (SDC), r17's layouts
+     - both
+     - timing of release 2.0's routed layouts at 8.000 ns, by path class
+     - -0.364 (partition), -0.610 (top)
+     - -3.524 (partition), -27.8 (top)
+     - --
+     - --
+     - --
+     - 288,334 (partition), 272,639 (top), r17's

@@ -17,8 +17,14 @@ die = block.getDieArea()
 scale = picture_width / die.dx()
 picture_height = max(1, int(die.dy() * scale))
 
-# colours by instance name, first match wins
+# colours by instance name, first match wins; SRAM capture registers yellow, SRAM clock buffers magenta
 palette = [
+    ("bank0_word", (240, 200, 0)),
+    ("bank1_word", (240, 200, 0)),
+    ("line1_next", (240, 200, 0)),
+    ("line2_next", (240, 200, 0)),
+    ("u_fifo.read_data", (240, 200, 0)),
+    ("clkbuf_memory_", (230, 0, 230)),
     ("u_packer", (220, 140, 40)),
     ("g_engine[0]", (60, 110, 200)),
     ("g_engine[1]", (70, 170, 90)),
