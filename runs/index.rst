@@ -259,3 +259,13 @@ files it used.
      - --
      - --
      - 288,334 (partition), 272,639 (top), r17's
+   * - :doc:`r18a_placement_trials`
+     - bbbd262 (t30), 26e1bea (t31)
+     - both
+     - trials to the top's repair after the tree, at 8.000 ns
+     - t31: +0.45 (partition placement), +0.197 (top, after the tree)
+     - 0.00
+     - +0.048 (top, fast)
+     - --
+     - --
+     - 258,998 (partition, detailed placement)
