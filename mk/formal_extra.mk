@@ -174,3 +174,18 @@ formal-free1:
 	$(call free1_task,bad_port)
 	grep -q "failed assertion mqc_partition.*g_engine\[1\].u_engine.u_free1.window_rule at" $(FREE1)/bad_port.log
 	@echo "formal-free1: PASS, proofs decided and every failing task failed on its own assertion"
+
+# Partition mutant: sending left out of the packer's reset. No chunk word may leave after a reset
+# before the top grants a chunk, from any start state; the mutant must fail that.
+SENDING_CHECK := $(MUTANTS)/sending
+
+.PHONY: formal-mutant-sending
+formal-extra: formal-mutant-sending
+
+formal-mutant-sending:
+	rm -rf $(SENDING_CHECK)
+	mkdir -p $(SENDING_CHECK)
+	$(MUTATE) rtl/mqc_chunk_packer.v $(SENDING_CHECK)/mqc_chunk_packer_mutant.v "            sending <= 1'b0;" ""
+	cd formal && sby -f -d ../$(SENDING_CHECK)/prove mqc_chunk_packer_reset.sby prove
+	cd formal && sby -f -d ../$(SENDING_CHECK)/bad mqc_chunk_packer_reset.sby bad
+	grep -q "failed assertion .*mqc_chunk_packer_reset.sv:3[89]\." $(SENDING_CHECK)/bad/logfile.txt
