@@ -206,3 +206,31 @@ that review, and A6 to A8 from the runs that followed it.
        iterations and two reroutes of the nets from new guides.
      - No via or pad of the top's grid inside the fan-out strips, whose rails feed no cell.
      - run r13 (the shorts), run r16
+   * - T1
+     - minor
+     - Release 3.0's plan worked its bank-change case as pixels m, m + 1 and m + 2 of one context
+       with m + 1 in the other bank, which cannot occur, since context bit 9 is the bank. With all
+       three in one context, edge m + 5 registers ``select_write``, not ``select_past1``.
+     - The specification's code-cycle derivation takes m and m + 2 in one context and m + 1 in
+       the other bank, and gives the distance-1 and distance-3 cases.
+     - side-by-side simulation of the engine against release 2.0's over 552,598 code cycles with
+       no mismatch (outside the repository); ``make state-loop``, ``make formal``
+   * - T2
+     - minor
+     - The plan counted the SRAM clock's advance over its capture registers as the gate and the
+       gated branch (0.63 to 0.66 ns in working build t31) and left out the SRAM's own clock
+       buffer (0.106 ns), so the advance is 0.52 to 0.55 ns. It also took every SRAM input path to
+       have several nanoseconds to spare, but the line-buffer SRAM's ``A_MEN`` and ``A_ADDR`` come
+       from the window former's step logic, +1.25 and +1.19 ns at 8.000 ns on release 2.0's
+       layout and +1.14 and +1.15 ns in t31, and the advance comes out of them.
+     - The specification states the advance net of the SRAM's buffer and the SRAM input figures,
+       and ``make path-classes`` reports the SRAM inputs as classes of their own.
+     - run r18a (t31); ``make path-classes`` on every release run
+   * - T3
+     - minor
+     - The plan under review still named ``make state-loop`` at 8.695 ns, and its class table gave
+       wire lengths from a first table that counted no wire on instance names with brackets (210,
+       66 and 1,695 um for 422, 404 and 1,702 um).
+     - Both taken from the corrected run r18 and the state-loop run at 8.000 ns.
+     - run r18
+

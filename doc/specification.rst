@@ -419,8 +419,11 @@ its capture registers' clock.
 Each SRAM's clock pins therefore get a buffer of their own driven by the net on the clock pin of
 the gate that clocks the SRAM's capture registers (one buffer further up where that net is at the
 fanout limit of 8). The SRAM then sees the edge ahead of its capture registers by the gate and the
-gated branch, and its inputs, whose paths had several nanoseconds to spare, gain the same amount
-of hold. Every capture register is placed in front of the data pin that it samples, before
+gated branch, less its own buffer, 0.52 to 0.55 ns at the top in working build t31. Its inputs
+gain that much hold and lose that much setup. The line-buffer SRAM's read enable and address come
+from the window former's step logic and had +1.25 and +1.19 ns at 8.000 ns in release 2.0's
+layout (+1.14 and +1.15 ns in t31), and ``make path-classes`` reports the SRAM inputs as classes
+of their own. Every capture register is placed in front of the data pin that it samples, before
 legalization, so the read data crosses no buffer. The registers and the cycle in which they load
 are the same as in release 2.0: the read words of the engines (``bank0_word``, ``bank1_word``), the
 line buffer's ``line1_next`` and ``line2_next``, and the output FIFO's ``read_data``.
@@ -441,12 +444,15 @@ A select that edge 3 registers belongs to the pixel that edge 3 moves into the c
 ``code_context`` and the selects load on the same gated clock from the same read stage, so
 ``select_word0`` equals the old ``select_word`` with context bit 9 low and ``select_word1`` with it
 high. The bank-word register of the other bank is not loaded for that pixel and is never selected.
-Nothing moves between stages, so the state is still written back at edge 5. For pixels m, m + 1
-and m + 2 of one context, with m + 1 in the other bank: edge m + 4 loads m's state into the write
-stage and m + 2 into the read stage, the read stage compares m + 2 with the write stage, and edge
-m + 5 registers ``select_past1`` with both bank-word selects low. In the code cycle of m + 2 the
-state comes from ``past1``, which the same edge m + 5 loaded with m's new state, and m's port-B
-write is sampled at that edge, five edges after m's window.
+Nothing moves between stages, so the state is still written back at edge 5. Take pixels m and
+m + 2 of one context in bank 0, and m + 1 of a context in bank 1. Edge m + 4 loads m's new state
+into the write stage, m + 1 into the code stage and m + 2 into the read stage, where m + 2 matches
+the write stage and not the code stage. Edge m + 5 registers ``select_past1`` with both bank-word
+selects low, loads ``past1`` with m's new state and samples m's port-B write, five edges after m's
+window. In the code cycle of m + 2 the state comes from ``past1``. A context seen again at the next
+pixel matches the code stage and takes ``select_write`` (the write stage, loaded with its new state
+at the same edge), and one seen three pixels later takes ``select_past2``. Four pixels later the
+SRAM read of edge m + 6 follows the write of edge m + 5.
 
 The interval subtraction, the exchange compare and the late selection among the four results (Qe
 interval, A - Qe with a shift of 0, 1 or 2) stay as they were. The shift of A - Qe is its leading

@@ -75,6 +75,9 @@ proc path_class {level from to at_port} {
         if {[string match *u_bank*u_macro* $from]} {
             return "engine SRAM read data"
         }
+        if {[string match *u_bank*u_macro/* $to]} {
+            return "engine SRAM inputs"
+        }
         if {[regexp {u_engine\.(coder_|coded_|write_|port_b_state)} $to]
             && [regexp {u_engine\.(code_|select_|bank[01]_word|coder_|write_|past[12]_)} $from]} {
             return "engine state loop"
@@ -95,6 +98,12 @@ proc path_class {level from to at_port} {
     }
     if {[string match *u_sram.u_macro* $from]} {
         return "output FIFO SRAM read data"
+    }
+    if {[string match *u_line_buffer.u_sram.u_macro/* $to]} {
+        return "line-buffer SRAM inputs"
+    }
+    if {[string match *u_sram.u_macro/* $to]} {
+        return "output FIFO SRAM inputs"
     }
     if {[regexp {(u_register_block|u_register_port|^reg_)} $from]
         || [regexp {(u_register_block|u_register_port|^reg_)} $to]} {
