@@ -460,6 +460,11 @@ zeros, which the subtraction's top carries give, and a separate comparison would
 chain, so it would gain no gate. The select nets of the late selection fan out to about 60 bits,
 which the flow's repair buffers as a tree once the path has negative slack to act on.
 
+Release 3.0's RTL is frozen at commit 80e4800, whose only change to release 2.0's RTL is the
+code cycle's state selection above. Both outlines stay release 2.0's (the partition at 56.4% in
+working build t31, within 56.0% to 56.9%). The selects add one flip-flop to each engine, eight in
+the block.
+
 Not taken
 ^^^^^^^^^
 
