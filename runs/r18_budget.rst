@@ -5,7 +5,7 @@ Run r18 timed the routed layouts of run r17 (release 2.0, commit ad29b0a, built 
 the 125 MHz period of release 3.0, with the SDCs of commit bbbd262 (``clk`` at 8.000 ns, every other
 constraint unchanged) and every margin in: ``func`` mode at the slow corner, 260 ps of setup
 uncertainty, 5% derates, propagated clocks and sign-off's extracted parasitics of run r17. ``make
-path-classes COUNT_BUILD=<r17's build>`` sorts every setup endpoint below 0.5 ns of slack by the
+path-classes COUNT_BUILD=<r17's build>`` sorts every setup endpoint below 1.5 ns of slack by the
 class of path that ends there and reports the worst path of each class with its logic cells,
 buffers and Manhattan wire. It reads the flow platform's standard-cell views, as sign-off does, and
 gives run r17's sign-off slack exactly when timed at 8.695 ns (+0.331 ns on the partition). The
@@ -17,14 +17,14 @@ with it.
 
    * - Level
      - Class
-     - Endpoints below 0.5 ns
+     - Endpoints below 1.5 ns
      - Failing
      - Worst (ns)
      - TNS (ns)
      - Logic cells, buffers, wire (um)
    * - partition
      - engine state loop (edge 4)
-     - 183
+     - 188
      - 35
      - -0.364
      - -3.524
@@ -38,11 +38,18 @@ with it.
      - 0, 0, 57
    * - partition
      - other engine paths
-     - 5
+     - 24
      - 0
      - +0.085
      - 0
      - 15, 7, 652
+   * - partition
+     - chunk packer
+     - 2
+     - 0
+     - +1.406
+     - 0
+     - 6, 6, 349
    * - top
      - line-buffer SRAM read data
      - 64
@@ -52,14 +59,14 @@ with it.
      - 0, 2, 422
    * - top
      - line buffer and window former
-     - 17
+     - 35
      - 8
      - -0.460
      - -1.650
      - 4, 8, 1,406
    * - top
      - merger and output FIFO
-     - 1
+     - 27
      - 1
      - -0.356
      - -0.356
@@ -73,35 +80,49 @@ with it.
      - 0, 1, 404
    * - top
      - other top paths
-     - 6
+     - 21
      - 1
      - -0.240
      - -0.240
      - 6, 0, 1,315
    * - top
      - input stage
-     - 39
+     - 91
      - 2
      - -0.195
      - -0.265
      - 14, 4, 640
    * - top
      - pixel input port
-     - 8
+     - 13
      - 2
      - -0.109
      - -0.199
      - 7, 2, 1,702
    * - top
      - coded output and ``out_ready``
-     - 2
+     - 16
      - 0
      - +0.043
      - 0
      - 4, 5, 1,469
+   * - top
+     - line-buffer SRAM inputs
+     - 6
+     - 0
+     - +1.168
+     - 0
+     - 7, 6, 1,402
+   * - top
+     - register block
+     - 1
+     - 0
+     - +1.470
+     - 0
+     - 1, 7, 1,841
 
-No endpoint of the partition boundary, the chunk packer, the register block or the register port
-came within 0.5 ns. The chunk packer's and the boundary's slack at 8.695 ns was over 1.2 ns.
+No endpoint of the partition boundary, of the engines' SRAM inputs or of the output FIFO's SRAM
+inputs came within 1.5 ns.
 
 The state loop's worst path crosses the bank select first. Context bit 9 reaches the 32-bit bank
 multiplexer through five placement buffers, and one of the multiplexer's gates is a unit-size

@@ -3,13 +3,13 @@
 # CLASS_LIBERTY (the slow views that sign-off reads), CLASS_SDC (the functional SDC to time
 # against) and CLASS_OUT (the table to write)
 # Times a level's final layout in func mode at the slow corner, every margin in, and sorts the
-# setup endpoints below CLASS_SLACK (default 0.5 ns) by the class of path that ends there.
+# setup endpoints below CLASS_SLACK (default 1.5 ns) by the class of path that ends there.
 
 set level $::env(CLASS_LEVEL)
 set build $::env(CLASS_BUILD)
 set spef $::env(CLASS_SPEF)
 set sdc $::env(CLASS_SDC)
-set limit [expr {[info exists ::env(CLASS_SLACK)] ? $::env(CLASS_SLACK) : 0.5}]
+set limit [expr {[info exists ::env(CLASS_SLACK)] ? $::env(CLASS_SLACK) : 1.5}]
 set database $build/$level/final.odb
 foreach path [list $database $spef $sdc] {
     if {![file isfile $path]} {
