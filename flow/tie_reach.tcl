@@ -8,6 +8,16 @@ set reach_block [ord::get_db_block]
 set reach_dbu [$reach_block getDbUnitsPerMicron]
 set reach_blocked [tie_blocked_boxes]
 
+# The detailed placer takes no held cell in a partial blockage (the partition's strips beside its
+# outer SRAMs fail its row check), so a new tie keeps out of them.
+set reach_held_out $reach_blocked
+foreach blockage [$reach_block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        set box [$blockage getBBox]
+        lappend reach_held_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # every tie with its place and load count, and the loads beyond their distance
 set reach_ties {}
 set reach_far {}
@@ -61,16 +71,25 @@ foreach entry $reach_far {
     set pin [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
     $iterm connect $net
     [$tie findITerm $pin] connect $net
-    set site [tie_free_site [$tie getMaster] $reach_blocked $x $y [expr {0.8 * $limit / $reach_dbu}]]
+    # A new tie is held on its site, so that the next legalization, which the other new ties
+    # crowd, moves its neighbours instead. Where no row site within reach is free, as in front of
+    # an SRAM's pins, where its capture registers stand, it takes a site that only movable cells
+    # hold.
+    set radius [expr {0.8 * $limit / $reach_dbu}]
+    set site [tie_free_site [$tie getMaster] $reach_held_out $x $y $radius]
+    if {![llength $site]} {
+        set site [tie_free_site [$tie getMaster] $reach_held_out $x $y $radius 1]
+    }
     if {[llength $site]} {
         lassign $site site_x site_y orient
         $tie setOrient $orient
         $tie setLocation $site_x $site_y
+        $tie setPlacementStatus FIRM
     } else {
         lassign [tie_site $reach_blocked $x $y] x y
         $tie setLocation [expr {$x - [[$tie getMaster] getWidth] / 2}] [expr {$y - [[$tie getMaster] getHeight] / 2}]
+        $tie setPlacementStatus PLACED
     }
-    $tie setPlacementStatus PLACED
     incr reach_added
 }
 
