@@ -653,9 +653,12 @@ port B's read enable, the delay selects). In release 1.1 each tied pin had a tie
 3,156 in a partition (8.2% of its cell area) and 1,672 at the top. A tie cell now serves a group of
 nearby pins of one kind. The flow forms the groups after global placement and places each tie at
 the median of its group, outside any keep-out. After detailed placement a load that legalization
-left out of reach moves to a nearer tie with a free load, or gets a new tie on the nearest free
-row site, and the ties are then fixed in place, so that the later repairs move their neighbours
-instead. The same pass runs again after the repairs at global route.
+left out of reach moves to a nearer tie with a free load, or gets a new tie, held on the nearest
+free row site outside the partial blockages. Where no site within reach is free, as in front of an
+SRAM's data pins, where its capture registers stand since release 3.0, the new tie takes a site that
+only movable cells hold, and legalization moves them. Once every load is within reach the ties are
+fixed in place, so that the later repairs move their neighbours instead. The same pass runs again
+after the repairs at global route.
 
 .. list-table::
    :header-rows: 1
