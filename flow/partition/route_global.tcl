@@ -53,9 +53,9 @@ report_tns
 
 # repair on the routed wire estimates, each followed by an incremental route
 # The margins cover the estimate's spread against extraction at the slow corner. Since the SRAMs
-# are clocked ahead of their capture registers, their inputs need no hold cells, and a unit-size
-# gate on 80 um of wire to B_ADDR[5] read 0.638 ns against its 0.595 ns limit once extracted
-# (run r19).
+# are clocked ahead of their capture registers, their inputs need a third of the hold cells, and a
+# unit-size gate on 80 um of wire to B_ADDR[5] read 0.638 ns against its 0.595 ns limit once
+# extracted (run r19).
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
