@@ -269,3 +269,13 @@ files it used.
      - --
      - --
      - 258,998 (partition, detailed placement)
+   * - :doc:`r19_release`
+     - 7864f8a
+     - both
+     - release run: GDS at both levels, partition sign-off failed on one SRAM address slew
+     - +0.309 (partition), +0.313 (top)
+     - 0.00
+     - +0.100, +0.070 (fast)
+     - 0
+     - 0
+     - 286,076 (partition), 267,690 (top), final
