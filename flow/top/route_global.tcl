@@ -49,6 +49,16 @@ check_placement -verbose
 
 global_route -congestion_iterations 50 -congestion_report_file $build/route_global.congestion.rpt -verbose
 
+# The incremental router can leave overflow that a full route clears: after the last legalization
+# of run r20 it stopped with GRT-0116, where a full route of the same placement had none.
+proc end_incremental_route {stage} {
+    global build
+    if {[catch {global_route -end_incremental} message]} {
+        puts "route_global: incremental route after $stage stopped ($message), routed again in full"
+        global_route -congestion_iterations 50 -congestion_report_file $build/route_global.congestion_$stage.rpt
+    }
+}
+
 # timing on the routed estimate, repaired with the route kept up to date
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -73,7 +83,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+end_incremental_route setup
 
 # antennas of the top's own nets
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
@@ -89,7 +99,7 @@ for {set round 0} {$round < 4} {incr round} {
     global_connect
     detailed_placement
 }
-global_route -end_incremental
+end_incremental_route ties
 
 estimate_parasitics -global_routing
 report_stage route_global
