@@ -173,6 +173,7 @@ mutant check of the same commit without the layout (CI's) still counted 14.
 | partition: `pair_distance[1]` held at 0 in the re-initialization hit compare | caught by `+test=epoch` (sign-off: caught) |
 | partition: `last_served` without reset | caught by `+test=order` (sign-off: caught) |
 | partition: `~clearing` held at 0 in `free1` | proved that the term changes no re-initialization, with no window during the clear |
+| partition: `u_packer.sending` without reset (release 3.0's draw) | proved from any start state that no chunk word leaves the packer after a reset before the top grants one; the mutant fails that proof |
 
 Open:
 
@@ -196,7 +197,7 @@ Open:
 | `make bench-seeds` | every test of the sign-off bench on the RTL at bench seeds 1 to 8, from all ones and from random start values at three seeds (120 runs) |
 | `make bench-seeds-bad` | the same check on a copy of the bench with the order test's release 1.0 precondition, which must fail |
 | `make model` | reference model self-test |
-| `make formal` | the engine's write-back bound, the re-initialization proof, and the proofs for the mutant survivors (input stage, chunk buffer lane, `write_qe[1]`, SRAM read enable, `free1`) with the engine's stream rules that the chunk buffer proof assumes; every proof has a bad input that must fail |
+| `make formal` | the engine's write-back bound, the re-initialization proof, and the proofs for the mutant survivors (input stage, chunk buffer lane, `write_qe[1]`, SRAM read enable, `free1`, the packer's `sending` reset) with the engine's stream rules that the chunk buffer proof assumes; every proof has a bad input that must fail |
 | `make formal-scan-out-gate` | with `scan_en` at 0 every partition `scan_out` is 0, on the signed-off partition netlist |
 | `make state-loop`, `make state-loop-netlist`, `make state-loop-late` | the sustained workload with the state-loop monitor on the RTL and on both levels' signed-off netlists, and on a copy whose write-back is one edge late, which must fail |
 | `make gds-partition`, `make gds-top` | the flow of each level to GDS |
@@ -205,6 +206,7 @@ Open:
 | `make check-diodes`, `make check-diodes-bad` | every top gate that a partition output drives has a diode within 10 um on the top's final layout, and the same check on a copy with one diode moved 100 um away, which must fail |
 | `make model-timing` | the top's signed-off netlist and parasitics timed with the partitions as their timing models, beside `make flat-timing`, for the boundary comparison |
 | `make check-ties`, `make check-ties-bad` | every tie net of both final layouts held to the shared-tie rule (fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin), and the same check on a copy of the placed partition that breaks it, which must fail |
+| `make path-classes` | the setup endpoints of each final layout within 1.5 ns, in `func` at the slow corner on sign-off's parasitics, by class of path, with the worst path of each class |
 | `make cell-counts`, `make hold-cells`, `make port-clock`, `make sram-crossings` | cell counts and areas by kind, hold cells by the path that they delay and flow buffers by the repair that inserted them, the clock at the top's port registers, and the nets with wires over each top SRAM by layer (`COUNT_BUILD` names another run's build folder for the counts, tables and crossings) |
 
 Tools needed: Yosys (with read_slang), OpenROAD with OpenSTA, Verilator, Icarus Verilog,
