@@ -279,3 +279,13 @@ files it used.
      - 0
      - 0
      - 286,076 (partition), 267,690 (top), final
+   * - :doc:`r20_release`
+     - d33152d
+     - both
+     - release run: partition SIGNOFF PASS; the top stopped in its global route (GRT-0116)
+     - +0.386 (partition)
+     - 0.00
+     - +0.098 (partition, fast)
+     - 0 (partition), overflow (top, incremental route)
+     - 0 (partition)
+     - 286,093 (partition), final
