@@ -25,8 +25,9 @@ Hand-off views
        ``VDD`` and ``VSS`` pins; the partition's with ``SYMMETRY X Y`` for the mirrored row
    * - timing models
      - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
-     - each written in a session with only its own corner loaded, on the standard-cell Liberty
-       revision that sign-off reads (0.1.3); input checks carry the 5% OCV of the paths inside
+     - each written in a session with only its own corner loaded, at 8.000 ns, on the standard-cell
+       Liberty revision that sign-off reads (0.1.3); input checks carry the 5% OCV of the paths
+       inside
    * - netlist
      - ``NAME.v``
      - the final netlist without fill cells
@@ -49,6 +50,11 @@ SRAM, and ``make handoff`` fails on a view that names it.
 
 Outline
 -------
+
+Release 3.0 runs the core clock at 125 MHz (8.000 ns) and keeps release 2.0's outlines, pins, pin
+places, budgets and modes. The chip level needs the new views, whose timing models and constraints
+are written at 8.000 ns, and no change of its netlist or floorplan. Release 2.0 stays the 115 MHz
+grade.
 
 Release 2.0 has smaller outlines at both levels than release 1.1. The pin names, pin edges, budgets,
 modes and the kinds of hand-off views are unchanged, so the chip level needs the new views and a
@@ -122,7 +128,7 @@ Clocks
      - Insertion delay at the port registers (slow, typical, fast)
      - Skew over the port registers (slow, typical, fast)
    * - ``clk``
-     - 115 MHz in ``func``, 25 MHz in ``shift``
+     - 125 MHz in ``func``, 25 MHz in ``shift``
      - 2.97, 1.87, 1.27 ns (mean)
      - 0.70, 0.44, 0.28 ns
    * - ``reg_clk``

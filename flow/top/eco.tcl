@@ -367,26 +367,33 @@ repair_design -slew_margin 25 -cap_margin 20
 source flow/top/partition_diodes.tcl
 lappend moved {*}[partition_diodes $diode_reach]
 
-# Only new and resized cells are legalized, so that routed neighbours keep their wires.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && $name ni $moved} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+# Only new and resized cells are legalized, so that routed neighbours keep their wires. The
+# legalization can carry a new gate that a partition drives out of its diode's reach again (a wire
+# buffer on a scan net went 13.5 um away in run r21), so the rule is checked after each one.
+for {set round 0} {$round < 4} {incr round} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && $name ni $moved} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
         }
-    } else {
-        lappend changed $inst
     }
-}
-foreach name $padded {
-    set_placement_padding -instances [get_cells $name] -left 1 -right 1
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    foreach name $padded {
+        set_placement_padding -instances [get_cells $name] -left 1 -right 1
     }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set placed [partition_diodes $diode_reach]
+    if {![llength $placed]} break
+    lappend moved {*}$placed
 }
 check_placement -verbose
 
