@@ -129,47 +129,47 @@ Clocks
      - Skew over the port registers (slow, typical, fast)
    * - ``clk``
      - 125 MHz in ``func``, 25 MHz in ``shift``
-     - 2.97, 1.87, 1.27 ns (mean)
-     - 0.70, 0.44, 0.28 ns
+     - 3.26, 2.05, 1.38 ns (mean)
+     - 0.44, 0.27, 0.18 ns
    * - ``reg_clk``
      - 50 MHz, asynchronous to ``clk``; 25 MHz in ``shift``
-     - 1.66, 1.06, 0.71 ns (mean)
-     - 0.058, 0.036, 0.023 ns
+     - 1.69, 1.07, 0.72 ns (mean)
+     - 0.20, 0.14, 0.08 ns
 
 The figures are measured on the final layout with sign-off's parasitics by ``make port-clock``
 (``scripts/port_clock.tcl``), over the flip-flops on the timed port paths of ``func`` mode,
-in run r10. The chip's clock tree must deliver both clocks to the pins with these insertion
+in run r21. The chip's clock tree must deliver both clocks to the pins with these insertion
 delays in mind, since the budgets count from the mean arrival at the port registers.
 
 Worst paths
 -----------
 
-At the slow corner in ``func`` mode the block's worst setup path lies inside a partition, and the
-top's own worst path is the pixel input's valid bit into the input stage, within its 3.5 ns input
-budget. Sign-off times the top with the partitions' models, flat timing links both levels'
-netlists.
+At the slow corner in ``func`` mode the block's worst setup path lies in the top's flow control, and
+the partition's worst path is in its code cycle. Sign-off times the top with the partitions' models,
+flat timing links both levels' netlists.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (run r10)
+   * - Path (run r21, 8.000 ns)
      - Sign-off
      - Flat timing
-   * - ``g_engine[0].u_engine.code_context[9]`` to ``coded_first[5]`` in a partition
-     - +0.504 ns (partition sign-off)
-     - +0.504 ns (``u_partition_0``)
+   * - ``u_front.pixel_column[2]`` to ``u_front.u_flow_control.window_pixels[9]``
+     - +0.058 ns
+     - +0.058 ns
+   * - ``g_engine[0].u_engine.bank1_word[29]`` to ``coder_a[3]`` in a partition
+     - +0.386 ns (partition sign-off)
+     - above the top's path (flat timing reports its worst path only)
    * - ``pix_valid`` to ``u_front.u_input_stage.beat_row[14]``
-     - +0.414 ns
-     - +0.519 ns
-   * - line buffer SRAM ``A_DOUT[0]`` to ``line2_next[0]``
-     - +0.521 ns
-     - +0.521 ns
+     - +0.568 ns (``make path-classes``)
+     -
+   * - line-buffer SRAM ``A_DOUT`` to ``line1_next``
+     - +0.976 ns (``make path-classes``)
+     -
 
-Sign-off and flat timing agree on register paths. On the input path they differ by the budget's
-reference, the mean clock arrival at the port registers, which flat timing takes over the
-partitions' flip-flops as well. The top's sign-off figure comes from its per-path table
-(``timing/func/slow_1p08V_125C``), and the flat figures from ``make flat-timing`` and a query of
-the same linked netlists.
+Across the boundary flat timing reads +2.401 ns of setup (slow) and +0.164 ns of hold (fast), and
+the timing models +2.361 and +0.152 ns (``make flat-timing``, ``make model-timing``). The top's
+sign-off figure comes from its per-path table (``timing/func/slow_1p08V_125C``).
 
 Resets
 ------
@@ -195,14 +195,14 @@ clocks run at 25 MHz. ``scan_out`` is 0 while ``scan_en`` is 0.
      - Path
    * - 0 to 3
      - ``clk``
-     - 2,923 each
+     - 2,927, 2,927, 2,927 and 2,919
      - the top's segment, then chain ``k`` of partitions 0 to 3, each ending in a lockup latch
    * - 4
      - ``reg_clk``
      - 55
      - the register port's ``reg_clk`` flip-flops
 
-The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist, in run r10, each chain in shift mode at 25 MHz.
+The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist in run r21, each chain in shift mode at 25 MHz.
 Each partition ANDs every ``scan_out`` with ``scan_en`` behind its lockup latch, so the pins are 0 in
 ``func`` mode. The partitions' timing models cannot apply ``scan_en`` and keep the clock to
 ``scan_out`` arcs for the shift mode, so the top's ``func`` constraints hold the sixteen partition
@@ -224,13 +224,13 @@ join the TopMetal2 straps by vias.
    :header-rows: 1
 
    * - Figure
-     - Value (run r10, sustained workload, typical corner)
+     - Value (run r21, sustained workload at 125 MHz, typical corner)
    * - power of the block
-     - 85.57 mW, each partition 18.18 mW of it
+     - 92.95 mW, each partition 19.60 mW of it
    * - static IR drop at the top
-     - 0.64%, within its 1.5%
+     - 0.186%, within its 1.5%
    * - static IR drop in a partition
-     - 0.043%, within its 1.5%
+     - 0.047%, within its 1.5%
 
 The specification's static IR-drop limit of 3% per rail is shared between the levels, 1.5% inside
 each partition and 1.5% at the top, because their drops add. The drop of the chip grid to the

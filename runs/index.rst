@@ -289,3 +289,13 @@ files it used.
      - 0 (partition), overflow (top, incremental route)
      - 0 (partition)
      - 286,093 (partition), final
+   * - :doc:`r21_release`
+     - b06ef7d
+     - both
+     - release run: GDS, SIGNOFF PASS at both levels at 8.000 ns (also with --release), 20 of 21 project steps (check-diodes failed on one gate); working run t21 at b03ab33
+     - +0.386 (partition), +0.058 (top)
+     - 0.00
+     - +0.098, +0.038 (fast)
+     - 0
+     - 0
+     - 286,093 (partition), 268,734 (top), final
