@@ -191,6 +191,7 @@ Open:
 
 | Item | State |
 | --- | --- |
+| release 3.0's release run | run r21 (b06ef7d) signed off at both levels and failed `make check-diodes` on one gate; the fix (b03ab33) held in working run t21; a release run of one commit from a fresh clone is still to be made (signoff/pending) |
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | in run r21 the models read the boundary's setup 40 ps worse than flat timing (+2.361 against +2.401 ns) and its fast hold 12 ps worse (+0.152 against +0.164 ns), both on the safe side (`make model-timing`, `make flat-timing`); each view is written in a session of its own corner; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured |
