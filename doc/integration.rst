@@ -138,7 +138,7 @@ Clocks
 
 The figures are measured on the final layout with sign-off's parasitics by ``make port-clock``
 (``scripts/port_clock.tcl``), over the flip-flops on the timed port paths of ``func`` mode,
-in run r21. The chip's clock tree must deliver both clocks to the pins with these insertion
+in run r22. The chip's clock tree must deliver both clocks to the pins with these insertion
 delays in mind, since the budgets count from the mean arrival at the port registers.
 
 Worst paths
@@ -151,12 +151,12 @@ flat timing links both levels' netlists.
 .. list-table::
    :header-rows: 1
 
-   * - Path (run r21, 8.000 ns)
+   * - Path (run r22, 8.000 ns)
      - Sign-off
      - Flat timing
    * - ``u_front.pixel_column[2]`` to ``u_front.u_flow_control.window_pixels[9]``
-     - +0.058 ns
-     - +0.058 ns
+     - +0.054 ns
+     - +0.054 ns
    * - ``g_engine[0].u_engine.bank1_word[29]`` to ``coder_a[3]`` in a partition
      - +0.386 ns (partition sign-off)
      - above the top's path (flat timing reports its worst path only)
@@ -202,7 +202,7 @@ clocks run at 25 MHz. ``scan_out`` is 0 while ``scan_en`` is 0.
      - 55
      - the register port's ``reg_clk`` flip-flops
 
-The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist in run r21, each chain in shift mode at 25 MHz.
+The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist in run r22, each chain in shift mode at 25 MHz.
 Each partition ANDs every ``scan_out`` with ``scan_en`` behind its lockup latch, so the pins are 0 in
 ``func`` mode. The partitions' timing models cannot apply ``scan_en`` and keep the clock to
 ``scan_out`` arcs for the shift mode, so the top's ``func`` constraints hold the sixteen partition
@@ -224,7 +224,7 @@ join the TopMetal2 straps by vias.
    :header-rows: 1
 
    * - Figure
-     - Value (run r21, sustained workload at 125 MHz, typical corner)
+     - Value (run r22, sustained workload at 125 MHz, typical corner)
    * - power of the block
      - 92.95 mW, each partition 19.60 mW of it
    * - static IR drop at the top

@@ -401,8 +401,8 @@ failing endpoints fall into these classes:
      -
      -
 
-Run r21, with the changes below, met every class at 8.000 ns, the partition at +0.386 ns and the
-top at +0.058 ns, and the SRAM read classes at +0.859 ns and more.
+Release 3.0's release run r22, with the changes below, met every class at 8.000 ns, the partition at +0.386 ns and the
+top at +0.054 ns, and the SRAM read classes at +0.859 ns and more.
 
 At 8.695 ns the flow's timing repair found no negative slack to work on, so most of the top's
 classes were left with unit-size cells and chains of placement buffers. The SRAM read cycles and the

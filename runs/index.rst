@@ -299,3 +299,13 @@ files it used.
      - 0
      - 0
      - 286,093 (partition), 268,734 (top), final
+   * - :doc:`r22_release`
+     - b03ab33
+     - both
+     - release run of release 3.0: GDS, SIGNOFF PASS at both levels at 8.000 ns (also with --release), 21 of 21 project steps, hand-off views
+     - +0.386 (partition), +0.054 (top)
+     - 0.00
+     - +0.098, +0.038 (fast)
+     - 0
+     - 0
+     - 286,093 (partition), 268,734 (top), final

@@ -185,5 +185,5 @@ top's layout. The rule held after the ECO's second legalization::
 Its top sign-off passed 30 checks, with setup +0.054 ns and hold +0.038 ns, and failed only the
 comparison with runs/signoff.csv, which in that checkout still held release 2.0's figures (period
 8.695 ns, 85.771 mW). ``check-diodes-bad``, ``check-ties``, ``flat-timing``, ``model-timing``,
-``antenna-strict``, ``tm2-spacing``, ``scan-sim-top`` and ``state-loop-netlist`` passed there. t21 is a record only, not a release: the release run of b03ab33 is not yet made, and
-signoff/pending lists the miss.
+``antenna-strict``, ``tm2-spacing``, ``scan-sim-top`` and ``state-loop-netlist`` passed there. t21 is a record only, not a release. The release run of b03ab33 is run r22
+(runs/r22_release.rst).

@@ -8,11 +8,11 @@ brechin_mqc,exceptions,15
 brechin_mqc,hold_slack_ns,0.037675
 brechin_mqc,max_delays_ns,68
 brechin_mqc,period_ns,8
-brechin_mqc,power_mw,92.9488
-brechin_mqc,setup_slack_ns,0.057813
+brechin_mqc,power_mw,92.9489
+brechin_mqc,setup_slack_ns,0.053697
 brechin_mqc,synth_cells,8029
 brechin_mqc,timed_endpoints,12009
-brechin_mqc,wire_length_um,1.25893e+06
+brechin_mqc,wire_length_um,1.25891e+06
 mqc_partition,bench_pixel_rate,1
 mqc_partition,cell_area_um2,286093
 mqc_partition,core_area_um2,1.06216e+06

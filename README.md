@@ -11,20 +11,15 @@ withdrawn two-port 1024x32 appears in no view that the flow reads and in no hand
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
-The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r21. The SRAM
+The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r22. The SRAM
 read-data capture registers are yellow and the SRAMs' own clock buffers magenta.
 
-Release 3.0 (125 MHz) is not yet released, and release 2.0 (commit ad29b0a, run r17) stays the
-signed-off release, at 115 MHz. In run r21, the release run of commit b06ef7d from a fresh clone
-with an empty build folder and signoff/pending empty, `signoff` gave SIGNOFF PASS at 8.000 ns for
-`mqc_partition` and for `brechin_mqc`, also with `--release` and with the goal of a period of at
-most 8.0 ns at both levels, and the hand-off views were written at 8.000 ns and read back
-(runs/r21_release.rst). Of `make signoff`'s 21 steps, 20 passed. `make check-diodes` failed on one
-gate, a wire buffer on a scan net that the ECO's legalization had carried 13.5 um from its diode
-after the rule's last pass. Commit b03ab33 checks the rule again after each legalization in the
-ECO. Working run t21, which ran r21's build again from the ECO on at that commit, held every gate within
-9.6 um and passed the top's sign-off but for its comparison with the figures then recorded (+0.054
-ns of setup). The release run of that commit is the next step, and signoff/pending lists the miss.
+Release 3.0 (125 MHz) is commit b03ab33, signed off in run r22, its release run from a fresh
+clone with an empty build folder and signoff/pending empty. `signoff` gave SIGNOFF PASS at 8.000 ns
+for `mqc_partition` and for `brechin_mqc`, also with `--release` and with the goal of a period of
+at most 8.0 ns at both levels. All 21 steps of `make signoff` passed, and the hand-off views were
+written at 8.000 ns and read back (runs/r22_release.rst). Release 2.0 (commit ad29b0a, run r17)
+stays the 115 MHz release.
 
 Release 2.0's layouts, timed at 8.000 ns, missed by 0.364 ns in the partition's code cycle and by
 0.610 ns on the top's line-buffer SRAM read (runs/r18_budget.rst). Release 3.0 decodes the
@@ -35,54 +30,54 @@ budgets, pipeline and testbench are release 2.0's.
 
 ## Targets and results
 
-Figures come from run r21 (runs/index.rst and runs/r21_release.rst), whose layouts are those of
-commit b06ef7d, unless the last column names another source.
+Figures come from run r22 (runs/index.rst and runs/r22_release.rst), whose layouts are those of
+commit b03ab33, unless the last column names another source.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 125 MHz (8.000 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.386 ns (`g_engine[0].u_engine.bank1_word[29]` to `coder_a[3]`, the epoch check into the interval update); top +0.058 ns (`u_front.pixel_column[2]` to `u_flow_control.window_pixels[9]`); flat across both levels +0.058 ns (the top's path) | r21 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.098 ns, top +0.038 ns, flat +0.032 ns (fast) | r21 |
-| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.401 ns (slow), hold +0.164 ns (fast); through the partitions' timing models: +2.361 and +0.152 ns | r21, `make flat-timing`, `make model-timing` |
-| port budgets | pixel input 3.5 ns, coded output 4.35 ns, register port 9 ns each way, partition ports 40% of the period | met in sign-off at both levels | r21 |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r21, sign-off bench |
-| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r21, `make formal` |
-| partition outline and utilization | 2:1, 56% (56.0% to 56.9%) | 1,468.32 x 734.16 um, 56.4% | r21, `make utilization` |
-| die area | release 2.0's outlines | 1,077,982 um2, 5,436,312 um2 | r21 |
-| top channels | at most 25 um | 24 um (24.36 um south) | r21 floorplan |
-| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (629 and 415 ties) | r21, `make check-ties` |
-| partition diodes | a diode within 10 um of every top gate that a partition output drives | 167 gates; in run r21 one (`wire3397/A` on a scan net) was 13.5 um from its diode, which the ECO's legalization had moved after the rule's last pass; fixed in commit b03ab33 and held in working run t21 (farthest 9.6 um) | r21, `make check-diodes` |
-| partition cells | about 13,000 | 13,404 synthesized, 16,294 placed | r21, sign-off |
-| top cells | about 11,000 | 8,029 synthesized, 11,990 placed | r21, sign-off |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.047%, top 0.186% on the workload | r21 |
-| power | | 92.95 mW on the workload at 125 MHz at the typical corner, each partition 19.60 mW | r21 |
-| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.347 ns (`func`, slow), 112.6 ps; partition 0.094 ns, 87.8 ps | r21 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 4 gate polygons over the rule at ratios up to 201.7, none above the 220 that may stand | r21, `make antenna-strict` |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r21 |
-| DRC, LVS | clean | 0 and clean at both levels | r21 |
-| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r21 |
+| core clock | 125 MHz (8.000 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.386 ns (`g_engine[0].u_engine.bank1_word[29]` to `coder_a[3]`, the epoch check into the interval update); top +0.054 ns (`u_front.pixel_column[2]` to `u_flow_control.window_pixels[9]`); flat across both levels +0.054 ns (the top's path) | r22 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.098 ns, top +0.038 ns, flat +0.032 ns (fast) | r22 |
+| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.401 ns (slow), hold +0.164 ns (fast); through the partitions' timing models: +2.361 and +0.152 ns | r22, `make flat-timing`, `make model-timing` |
+| port budgets | pixel input 3.5 ns, coded output 4.35 ns, register port 9 ns each way, partition ports 40% of the period | met in sign-off at both levels | r22 |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r22, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r22, `make formal` |
+| partition outline and utilization | 2:1, 56% (56.0% to 56.9%) | 1,468.32 x 734.16 um, 56.4% | r22, `make utilization` |
+| die area | release 2.0's outlines | 1,077,982 um2, 5,436,312 um2 | r22 |
+| top channels | at most 25 um | 24 um (24.36 um south) | r22 floorplan |
+| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (629 and 415 ties) | r22, `make check-ties` |
+| partition diodes | a diode within 10 um of every top gate that a partition output drives | 167 gates, the farthest 9.6 um from its diode (run r21 had one at 13.5 um, which the ECO's legalization had moved after the rule's last pass; commit b03ab33 checks the rule after each legalization) | r22, `make check-diodes` |
+| partition cells | about 13,000 | 13,404 synthesized, 16,294 placed | r22, sign-off |
+| top cells | about 11,000 | 8,029 synthesized, 11,990 placed | r22, sign-off |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.047%, top 0.186% on the workload | r22 |
+| power | | 92.95 mW on the workload at 125 MHz at the typical corner, each partition 19.60 mW | r22 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.347 ns (`func`, slow), 112.6 ps; partition 0.094 ns, 87.8 ps | r22 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 4 gate polygons over the rule at ratios up to 201.7, none above the 220 that may stand | r22, `make antenna-strict` |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r22 |
+| DRC, LVS | clean | 0 and clean at both levels | r22 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r22 |
 
 ## Release 3.0 against release 2.0
 
 Counted by `signoff`, `make cell-counts`, `make hold-cells` and `make path-classes` on runs r17
-(release 2.0 at 8.695 ns; its path classes timed at 8.000 ns in run r18) and r21. Placed cells are
+(release 2.0 at 8.695 ns; its path classes timed at 8.000 ns in run r18) and r22. Placed cells are
 every standard cell of the layout except fill.
 
-| Figure | Release 2.0 (r17) | Release 3.0 (r21) |
+| Figure | Release 2.0 (r17) | Release 3.0 (r22) |
 | --- | --- | --- |
 | period | 8.695 ns | 8.000 ns |
-| WNS (slow): partition, top, flat | +0.331, +0.085, +0.078 ns | +0.386, +0.058, +0.058 ns |
+| WNS (slow): partition, top, flat | +0.331, +0.085, +0.078 ns | +0.386, +0.054, +0.054 ns |
 | TNS (slow): partition, top | 0, 0 | 0, 0 |
 | hold (fast): partition, top, flat | +0.054, +0.067, +0.058 ns | +0.098, +0.038, +0.032 ns |
 | code cycle (engine state loop) at 8.000 ns | -0.364 ns (r18) | +0.386 ns |
 | engine SRAM read data at 8.000 ns | +0.098 ns (r18) | +0.859 ns |
 | line-buffer SRAM read data at 8.000 ns | -0.610 ns (r18) | +0.976 ns |
 | output FIFO SRAM read data at 8.000 ns | -0.335 ns (r18) | +1.081 ns |
-| line buffer and window former at 8.000 ns | -0.460 ns (r18) | +0.317 ns |
+| line buffer and window former at 8.000 ns | -0.460 ns (r18) | +0.312 ns |
 | merger and output FIFO at 8.000 ns | -0.356 ns (r18) | +0.344 ns |
-| other top paths at 8.000 ns | -0.240 ns (r18) | +0.058 ns |
+| other top paths at 8.000 ns | -0.240 ns (r18) | +0.054 ns |
 | input stage, pixel input port at 8.000 ns | -0.195, -0.109 ns (r18) | +0.337, +0.568 ns |
 | coded output and `out_ready` at 8.000 ns | +0.043 ns (r18) | +0.418 ns |
-| line-buffer SRAM inputs at 8.000 ns | +1.168 ns (r18) | +0.264 ns |
+| line-buffer SRAM inputs at 8.000 ns | +1.168 ns (r18) | +0.261 ns |
 | flip-flops, partition and top | 2,380 and 2,227 | 2,382 and 2,227 (one an engine) |
 | partition utilization (detailed placement) | 56.1% | 56.4% |
 | partition die, top die | 1,077,982 and 5,436,312 um2 | unchanged |
@@ -95,10 +90,10 @@ every standard cell of the layout except fill.
 | clock slew, partition and top | 111.5, 98.5 ps | 87.8, 112.6 ps |
 | port skew, partition and top | 0.108, 0.267 ns | 0.094, 0.347 ns |
 | nets over the top SRAMs on Metal5 (line buffer, FIFO) | 14, 7 (and 1, 5 on TopMetal1), counted on run r12's layout | 19, 4 (and 4, 1 on TopMetal1) |
-| detailed routing, partition and top | 1,902 s, 656 s | 1,467 s, 1,208 s |
-| release driver | 101 minutes | 99 minutes |
+| detailed routing, partition and top | 1,902 s, 656 s | 1,421 s, 1,145 s |
+| release driver | 101 minutes | 93 minutes |
 
-The placed area by kind of every level and stage is in `make cell-counts` (run r21):
+The placed area by kind of every level and stage is in `make cell-counts` (run r22):
 
 | Level | Logic | Flip-flops | Clock gates | Ties | Flow buffers | Clock tree | Hold cells | Diodes | Placed (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -118,7 +113,7 @@ unused Q_N.
 ## Hold cells and flow buffers
 
 `make hold-cells` sorts the hold cells of each final layout by the path that they delay, and the
-flow buffers by the repair that inserted them (run r21):
+flow buffers by the repair that inserted them (run r22):
 
 | Hold cells by path | Partition | Top |
 | --- | --- | --- |
@@ -191,12 +186,13 @@ Open:
 
 | Item | State |
 | --- | --- |
-| release 3.0's release run | run r21 (b06ef7d) signed off at both levels and failed `make check-diodes` on one gate; the fix (b03ab33) held in working run t21; a release run of one commit from a fresh clone is still to be made (signoff/pending) |
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
-| timing model margins | in run r21 the models read the boundary's setup 40 ps worse than flat timing (+2.361 against +2.401 ns) and its fast hold 12 ps worse (+0.152 against +0.164 ns), both on the safe side (`make model-timing`, `make flat-timing`); each view is written in a session of its own corner; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured |
+| timing model margins | in run r22 the models read the boundary's setup 40 ps worse than flat timing (+2.361 against +2.401 ns) and its fast hold 12 ps worse (+0.152 against +0.164 ns), both on the safe side (`make model-timing`, `make flat-timing`); each view is written in a session of its own corner; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured |
 | hold cells and flow buffers | scan-shift and port hold cells and the flow buffers: causes found and measured in trials, not changed (see Hold cells and flow buffers) |
 | pixel input placement | the beat register stands about 1.2 mm from the west pins (1,702 um of wire on the pixel input's worst path in release 2.0), so the port's budget rests on the repair of that net; in run r20 a hold cell on `pix_data[10]` drove 0.67 pF before the second repair round (runs/r20_release.rst) |
+| top setup margin | +0.054 ns at sign-off on the top's flow-control path from `u_front.pixel_column[2]` (1,305 um of wire), where the flow's own final report reads -0.050 ns on the kit's standard-cell views (run r22) |
+| line-buffer SRAM inputs | +0.261 ns on `A_MEN` from the window former's step logic, the setup that the SRAM's earlier clock takes from its inputs (review row T2, run r22) |
 | flow library revision | the flow builds with the kit's standard-cell views (0.1.4) and sign-off times with the flow platform's (0.1.3), which read the code cycle's worst path 0.26 ns faster (run r18); the flow's own figures are pessimistic by about that much |
 | chip integration | metal density and fill, not checked here; the classifier's pixel packing awaits its owner's confirmation (doc/integration.rst) |
 
@@ -234,7 +230,7 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 | 1.0 | 965af7e | r10 | SIGNOFF PASS at both levels, also with `--release`; hand-off views |
 | 1.1 | 9d2ba28 | r11 | SIGNOFF PASS at both levels, also with `--release`; hand-off views; `make bench-seeds` 120 of 120 |
 | 2.0 | ad29b0a | r17 | the 115 MHz release: SIGNOFF PASS at both levels, also with `--release`; every project check passed (21 of 21 steps); hand-off views; smaller outlines (partition 3.1%, top 3.4%) |
-| 3.0 | b06ef7d | r21 | the 125 MHz release: SIGNOFF PASS at both levels, also with `--release` and the period goal of 8.0 ns; every project check passed (20 of 21 steps, `make bench-seeds` among them); hand-off views at 8.000 ns; release 2.0's outlines |
+| 3.0 | b03ab33 | r22 | the 125 MHz release: SIGNOFF PASS at both levels, also with `--release` and the period goal of 8.0 ns; every project check passed (21 of 21 steps); hand-off views at 8.000 ns; release 2.0's outlines |
 
 Each release run built its commit from a fresh clone with an empty build folder: `make signoff`,
 `make handoff`, `make handoff-readback` and `make release`, with signoff/pending empty. No hand-off
@@ -242,9 +238,9 @@ view names the withdrawn two-port 1024x32. Release 1.1 changes only the testbenc
 and make targets. Release 2.0 changes the floorplan, tie, global-route and ECO scripts of both
 levels and stays buildable from commit ad29b0a at 115 MHz. Release 3.0 changes the period, the
 engine's state selection, the SRAM clocks and capture-register placement, the tie and global-route
-scripts; its runs r19 and r20 did not pass (runs/r19_release.rst, runs/r20_release.rst), and run
-r21 passed sign-off at both levels and every project check but one. runs/signoff.csv holds run
-r21's `--record` figures.
+scripts. Its runs r19 and r20 did not pass (runs/r19_release.rst, runs/r20_release.rst), and run
+r21 passed sign-off at both levels and every project check but the partition-diode rule, which
+commit b03ab33 fixed in the ECO. runs/signoff.csv holds run r22's `--record` figures.
 
 ## Documents
 
