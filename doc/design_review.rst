@@ -20,8 +20,9 @@ design, and the test or run that covers it. Bench runs are named by their plusar
        the coder, the next region's first window comes two or three cycles after the last one,
        with header data waiting, so back-to-back regions fall below one pixel per cycle.
      - The header parser sits ahead of an eight-beat pixel FIFO, with double-buffered palette and
-       geometry. The interface document states 32 pixels as the smallest gap-free region after a
-       nine-color header.
+       geometry, so the header beats limit only regions of fewer than 12 pixels. The chunk merger
+       takes a chunk of ``w`` words in ``w + 2`` cycles, so a run of regions of ``N`` colors needs at
+       least ``4 (N - 1)`` pixels a region, 32 for nine colors, as the interface document states.
      - ``test=workload`` (``FIGURE pixel_rate``), ``test=widths``
    * - R2
      - serious

@@ -270,18 +270,28 @@ of it was still in its partition when ``out_ready`` rose.
 Throughput
 ~~~~~~~~~~
 
-The core codes one pixel a cycle for all masks of a region together. While the input is valid in
-every cycle and ``out_ready`` is high, no cycle is lost between pixels inside a region, or between
-regions when each region has at least 12 pixels. Cycles in which no pixel
-is coded although header or pixel data is waiting are bubbles, and are counted in ``BUBBLES``.
-Bubbles can occur:
+The core codes one pixel a cycle for all masks of a region together. Cycles in which no pixel is
+coded although header or pixel data is waiting are bubbles, and are counted in ``BUBBLES``. While
+the input is valid in every cycle and ``out_ready`` is high, bubbles come only from the limits
+below, none of which loses or alters data.
 
-* while output is held back by ``out_ready`` low, once internal buffers fill,
-* after a region shorter than 12 pixels, since the header of the next region is parsed while the
-  pixels of the last one drain,
-* between two region ends less than four cycles apart, since each region's flush must finish before
-  the next region's last pixel is coded,
-* rarely, when internal state re-initialization finds no free memory cycle (see the specification).
+* Header beats. A region of ``N`` colors has ``1 + ceil(N / 2)`` header beats and the input takes one
+  beat a cycle, so over a run of regions of ``N`` colors a region of fewer than ``2 (1 + ceil(N / 2))``
+  pixels (12 for nine colors) costs bubbles once the pixel FIFO has drained.
+* Output. The output carries at most one word a cycle, and the chunk merger takes a chunk of ``w``
+  words, header included, in ``w + 2`` cycles. When the chunks need more cycles than the pixels that
+  produce them, the chunk buffers fill and the input is held, inside a region too. Every coded mask
+  sends at least one chunk of at least two words for each region, so over a run of regions of
+  ``N`` colors a region of fewer than ``4 (N - 1)`` pixels costs bubbles (32 pixels for nine colors,
+  16 for five). Longer mask streams need more.
+* State re-initialization. A region start costs bubbles when an engine still has a word of an
+  earlier region's re-initialization pair due. This happens when every cycle of that bank's write
+  port since that region began carried a write-back, as in a short region in which every pixel
+  changes its context's state. The input is then held until the due words are written, which costs
+  at most 12 bubbles at that region start.
+* Region ends less than four cycles apart, because each region's flush must finish before the next
+  region's last pixel is coded.
+* ``out_ready`` low, once the internal buffers fill.
 
 Registers
 ---------
@@ -313,13 +323,15 @@ write to it has no effect. Writes to read-only registers have no effect. No read
      - RO
      - --
      - bit 0 ``CLEARING``: state memories are being cleared after reset; bit 1 ``IDLE``: no
-       region, pixel, chunk or output word is in flight; bit 2 ``REGION_ACTIVE``: a region has
-       started and not all its pixels have been taken
+       region, pixel, chunk or output word is in flight, set once the front end and the chunk merger
+       have been idle for 63 cycles (about 70 cycles after the last output word is taken), and may
+       read either value while ``CLEARING`` is 1; bit 2 ``REGION_ACTIVE``: set from the cycle in which a region's header beat 0 is taken until all
+       its pixels have been taken
    * - 0x010
      - ``REGIONS``
      - RO
      - 0
-     - regions whose last pixel has been coded
+     - regions whose last pixel has been coded, regions of one color (``N`` = 1) included
    * - 0x014
      - ``PIXEL_ERRORS``
      - RO
@@ -334,7 +346,7 @@ write to it has no effect. Writes to read-only registers have no effect. No read
      - ``WINDOWS``
      - RO
      - 0
-     - pixels coded
+     - pixels coded, one window each, the pixels of one-color regions included
    * - 0x020
      - ``BUBBLES``
      - RO
@@ -400,12 +412,13 @@ own domain. A reset of one domain alone leaves the other domain running.
      - ``pix_ready`` and ``out_valid`` low; every region, pixel, chunk and counter in flight is
        lost; the register port completes no access that the core has not served
      - ``pix_ready`` stays low while the state memories are cleared, which takes at most 300 cycles
-       (``STATUS.CLEARING``); registers hold their reset values
+       counted from the release of ``rst_n`` at the pin (``STATUS.CLEARING``); registers hold their
+       reset values
    * - ``reg_rst_n``
      - 100 ns
      - ``reg_ack`` low and ``reg_rdata`` 0; requests are ignored
      - the core keeps coding throughout; a request raised in the first cycle after release is
-       served normally
+       served normally, and so is a request that is still high when the reset is released
 
 An access is complete when ``reg_ack`` rises. A core reset that begins before that is seen by the
 register side, which then repeats the access once the core reset has ended: the request stays

@@ -481,11 +481,15 @@ Duplicated select registers. After the change above the registered selects drive
 each, and the long fanouts of the code cycle (the epoch-checked bank select and the late selects)
 are combinational, which duplicated registers cannot split.
 
-Only two signals cross between the clocks, the request and the acknowledge of the register port,
-each through a ``sync_2ff``. The address, write data and write enable are held by the register side
-from the start of an access until the core's acknowledge has been seen low again, and the read data
-is held by the core while its acknowledge is high, so these buses are sampled only while they are
-stable.
+Three signals cross between the clocks, each through a ``sync_2ff``: the register port's request
+into ``clk``, its acknowledge into ``reg_clk``, and the core's reset status (``core_alive``, in
+``u_alive_sync`` of ``mqc_register_port``) into ``reg_clk``. The acknowledge and the reset status
+meet in the register side's retry decision, and at a core reset they can resolve one ``reg_clk``
+edge apart. The access is then completed with the values served before the reset, which is the
+interface document's case of a core reset less than two ``reg_clk`` periods before ``reg_ack``
+rises. The address, write data and write enable are held by the register side from the start of
+an access until the core's acknowledge has been seen low again, and the read data is held by the
+core while its acknowledge is high, so these buses are sampled only while they are stable.
 
 Resets
 ------
@@ -592,8 +596,9 @@ double-buffered. Pixel errors are counted as the serializer issues each pixel.
 
 The input takes one beat a cycle and the coder one pixel a cycle, so a stream of regions of ``P``
 pixels with ``N``-color headers is limited by the input when ``P`` is less than ``2 (1 + ceil(N /
-2))``. For nine colors that is 12 pixels. Every region of 12 pixels or more follows the previous
-one with no bubble, for any mix of palettes.
+2))``. For nine colors that is 12 pixels, so the header beats cost no bubble to regions of 12
+pixels or more, for any mix of palettes. The chunk merger and state re-initialization set further
+limits, given in the interface document's Throughput section.
 
 Rows of 16 pixels or fewer are held in a 31-pixel delay line of flip-flops with taps for rows
 ``y - 1`` and ``y - 2``, because an SRAM word written at the end of a short row is not readable in
