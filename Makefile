@@ -228,6 +228,27 @@ check-diodes-bad: $(BUILD)/brechin_mqc/final.odb
 		|| { echo "check-diodes-bad: expected one failure"; grep -E "^FAIL|^check_diodes" $(BUILD)/check_diodes/broken.log; exit 1; }
 	@echo "check-diodes-bad: the broken copy fails once, as it must"
 
+# Every path through a top port on the clock that its delay counts from, in each mode, and a
+# copy of the shift constraints that times scan chain 4's ports against clk, which must fail.
+PORT_DOMAINS_RUN = PORT_DOMAINS_SDC=flow/sdc/brechin_mqc.$(1).sdc PORT_DOMAINS_EXTRA=$(2) \
+	PORT_DOMAINS_OUT=$(BUILD)/port_domains/$(3).txt sta -no_init -threads 1 -exit scripts/port_domains.tcl \
+	> $(BUILD)/port_domains/$(3).log 2>&1
+.PHONY: port-domains port-domains-bad
+port-domains: $(BUILD)/brechin_mqc/final.gds
+	@mkdir -p $(BUILD)/port_domains
+	@status=0; for mode in func shift; do \
+		$(call PORT_DOMAINS_RUN,$$mode,,$$mode) || status=1; \
+		grep -E "^FAIL|^port_domains:" $(BUILD)/port_domains/$$mode.log | cut -c1-300 || { tail -3 $(BUILD)/port_domains/$$mode.log; status=1; }; \
+	done; exit $$status
+
+port-domains-bad: $(BUILD)/brechin_mqc/final.gds
+	@mkdir -p $(BUILD)/port_domains
+	@$(call PORT_DOMAINS_RUN,shift,tests/cases/port_domains_bad.sdc,bad) \
+		&& { echo "port-domains-bad: the check passed constraints that time scan_in[4] against clk"; exit 1; } || true
+	@grep -q "^FAIL  scan_in\[4\]: setup" $(BUILD)/port_domains/bad.log && grep -q "^FAIL  scan_out\[4\]: setup" $(BUILD)/port_domains/bad.log \
+		|| { echo "port-domains-bad: expected failures on scan_in[4] and scan_out[4]"; tail -5 $(BUILD)/port_domains/bad.log; exit 1; }
+	@echo "port-domains-bad: the copy fails on scan_in[4] and scan_out[4], as it must"
+
 early-partition: $(PART)/place_detail.odb
 	$(SIGNOFF) run signoff/mqc_partition.toml --early $< --out $(BUILD)/signoff-early/mqc_partition
 

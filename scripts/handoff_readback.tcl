@@ -14,7 +14,8 @@ set groups {
     coded_output {out_ready} {out_valid out_data[*]}
     register_port {reg_req reg_we reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*]}
     resets {rst_n reg_rst_n} {}
-    test {scan_en test_mode scan_in[*]} {scan_out[*]}
+    test {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+    register_scan {scan_in[4]} {scan_out[4]}
 }
 
 # worst slack of the paths from a group's inputs or to its outputs, one line each
@@ -313,7 +314,7 @@ set header [format "%-14s %-4s %-5s %8s %8s %8s %8s %10s" group path check signo
 puts $header
 puts $report $header
 foreach {group inputs outputs} $groups {
-    set clock [expr {[string match reg_* [lindex [concat $inputs $outputs] 0]] ? "reg_clk" : "clk"}]
+    set clock [expr {$group in {register_port register_scan} ? "reg_clk" : "clk"}]
     foreach {direction patterns} [list from $inputs to $outputs] {
         if {![llength $patterns]} {
             continue

@@ -58,13 +58,21 @@ set_output_delay {*}$core -max 4.35 $coded_out
 set_output_delay {*}$core -min 0.0 $coded_out
 
 # test ports, west edge beside the pixel input
-set_input_delay {*}$core -max 3.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 3.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Chains 0 to 3 shift on clk. Chain 4 holds the register port's flip-flops and shifts on reg_clk,
+# so its two ports are timed against reg_clk.
+set register [at_mean_arrival reg_clk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -max 3.5 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 3.5 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$register -max 3.5 [get_ports {scan_in[4]}]
+set_input_delay {*}$register -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay {*}$register -max 3.5 [get_ports {scan_out[4]}]
+set_output_delay {*}$register -min 0.0 [get_ports {scan_out[4]}]
 
 # register port, south edge
-set register [at_mean_arrival reg_clk]
 set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$register -max 9.0 $register_in
 set_input_delay {*}$register -min 0.0 $register_in

@@ -26,19 +26,19 @@ source /opt/signoff/sdc.tcl
 
 # core ports, tester side
 set core [at_mean_arrival clk]
-set core_in [get_ports {rst_n pix_valid pix_data[*] out_ready scan_in[*]}]
+set core_in [get_ports {rst_n pix_valid pix_data[*] out_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max 10.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
-set core_out [get_ports {pix_ready out_valid out_data[*] scan_out[*]}]
+set core_out [get_ports {pix_ready out_valid out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -max 10.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
-# register port, tester side
+# register port and scan chain 4, which shifts the register port's flip-flops, tester side
 set register [at_mean_arrival reg_clk]
-set register_in [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_in [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[4]}]
 set_input_delay {*}$register -max 10.0 $register_in
 set_input_delay {*}$register -min 0.0 $register_in
-set register_out [get_ports {reg_ack reg_rdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*] scan_out[4]}]
 set_output_delay {*}$register -max 10.0 $register_out
 set_output_delay {*}$register -min 0.0 $register_out
 
