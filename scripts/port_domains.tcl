@@ -40,7 +40,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
                               -endpoint_path_count 1 -unique_paths_to_endpoint] {
             set launch [get_property $path_end startpoint_clock]
             set capture [get_property $path_end endpoint_clock]
-            if {$launch eq "" || $capture eq ""} {
+            if {$launch in {"" NULL} || $capture in {"" NULL}} {
                 continue
             }
             incr clocked
