@@ -331,7 +331,7 @@ write to it has no effect. Writes to read-only registers have no effect. No read
      - ``REGIONS``
      - RO
      - 0
-     - regions whose last pixel has been coded, regions of one color (``N`` = 1) included
+     - regions whose last window has been issued, one-color regions (``N`` = 1) included
    * - 0x014
      - ``PIXEL_ERRORS``
      - RO
@@ -346,7 +346,7 @@ write to it has no effect. Writes to read-only registers have no effect. No read
      - ``WINDOWS``
      - RO
      - 0
-     - pixels coded, one window each, the pixels of one-color regions included
+     - windows issued, one for each pixel, the pixels of one-color regions (``N`` = 1) included
    * - 0x020
      - ``BUBBLES``
      - RO
