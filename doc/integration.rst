@@ -84,8 +84,9 @@ Pins and budgets
 ----------------
 
 The budgets are the specification's, counted from the mean clock arrival at the port registers,
-with inputs driven by ``sg13g2_buf_4``. In ``shift`` mode every port is held to 10 ns against the
-40 ns shift clock.
+with inputs driven by ``sg13g2_buf_4``. In ``shift`` mode every port is held to 10 ns against its
+own clock at 40 ns. ``scan_in[4]`` and ``scan_out[4]`` belong to chain 4, which shifts the register
+port's flip-flops, and count from ``reg_clk`` in both modes. The other scan pins count from ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +100,8 @@ with inputs driven by ``sg13g2_buf_4``. In ``shift`` mode every port is held to 
      - ``clk``, ``rst_n``, ``pix_valid``, ``pix_ready``, ``pix_data[47:0]``, ``scan_en``,
        ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``
      - Metal3, Metal5
-     - 3.5 ns for the pixel input and the scan pins, to the classifier beside the block
+     - 3.5 ns for the pixel input and the scan pins (chain 4's on ``reg_clk``), to the classifier
+       beside the block
      - 10 fF
    * - east
      - ``out_valid``, ``out_ready``, ``out_data[31:0]``

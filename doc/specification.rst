@@ -513,7 +513,8 @@ Scan
 Every flip-flop is on a scan chain. A partition has four chains, each ending in a lockup latch
 (``sg13g2_dllrq_1``) at ``scan_out``. Top chain ``k`` (``k`` = 0 to 3) runs through the top's own
 segment and then chain ``k`` of partitions 0 to 3 in order. Chain 4 holds the ``reg_clk``
-flip-flops. Scan outputs are gated by ``scan_en``, so they are constant in ``func`` mode, and so are
+flip-flops, so ``scan_in[4]`` and ``scan_out[4]`` are timed against ``reg_clk`` in both modes and the
+other scan ports against ``clk``. Scan outputs are gated by ``scan_en``, so they are constant in ``func`` mode, and so are
 partition 0's scan inputs, which the top's segment reaches through an AND with ``scan_en``. Each top
 segment ends in a lockup latch placed beside the leaf buffer of its last flip-flop's clock. No chain
 ends on the first stage of a synchronizer.
