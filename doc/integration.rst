@@ -51,6 +51,11 @@ SRAM, and ``make handoff`` fails on a view that names it.
 Outline
 -------
 
+Release 3.1 changes the top's constraints only: ``scan_in[4]`` and ``scan_out[4]`` count from
+``reg_clk`` in both modes, so the chip level must take the new ``func`` and ``shift`` constraint
+files and time chain 4's tester paths on ``reg_clk``. Its layout is rebuilt by the same flow and
+keeps release 3.0's outlines, pins and pin places.
+
 Release 3.0 runs the core clock at 125 MHz (8.000 ns) and keeps release 2.0's outlines, pins, pin
 places, budgets and modes. The chip level needs the new views, whose timing models and constraints
 are written at 8.000 ns, and no change of its netlist or floorplan. Release 2.0 stays the 115 MHz
@@ -140,7 +145,7 @@ Clocks
 
 The figures are measured on the final layout with sign-off's parasitics by ``make port-clock``
 (``scripts/port_clock.tcl``), over the flip-flops on the timed port paths of ``func`` mode,
-in run r22. The chip's clock tree must deliver both clocks to the pins with these insertion
+in run r23. The chip's clock tree must deliver both clocks to the pins with these insertion
 delays in mind, since the budgets count from the mean arrival at the port registers.
 
 Worst paths
@@ -153,7 +158,7 @@ flat timing links both levels' netlists.
 .. list-table::
    :header-rows: 1
 
-   * - Path (run r22, 8.000 ns)
+   * - Path (run r23, 8.000 ns)
      - Sign-off
      - Flat timing
    * - ``u_front.pixel_column[2]`` to ``u_front.u_flow_control.window_pixels[9]``
@@ -204,7 +209,7 @@ clocks run at 25 MHz. ``scan_out`` is 0 while ``scan_en`` is 0.
      - 55
      - the register port's ``reg_clk`` flip-flops
 
-The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist in run r22, each chain in shift mode at 25 MHz.
+The chain lengths are those that ``make scan-sim-top`` shifted through the final netlist in run r23, each chain in shift mode at 25 MHz.
 Each partition ANDs every ``scan_out`` with ``scan_en`` behind its lockup latch, so the pins are 0 in
 ``func`` mode. The partitions' timing models cannot apply ``scan_en`` and keep the clock to
 ``scan_out`` arcs for the shift mode, so the top's ``func`` constraints hold the sixteen partition
@@ -226,7 +231,7 @@ join the TopMetal2 straps by vias.
    :header-rows: 1
 
    * - Figure
-     - Value (run r22, sustained workload at 125 MHz, typical corner)
+     - Value (run r23, sustained workload at 125 MHz, typical corner)
    * - power of the block
      - 92.95 mW, each partition 19.60 mW of it
    * - static IR drop at the top

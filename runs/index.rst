@@ -309,3 +309,13 @@ files it used.
      - 0
      - 0
      - 286,093 (partition), 268,734 (top), final
+   * - :doc:`r23_release`
+     - d230292
+     - both
+     - release run of release 3.1 (chain 4's ports on reg_clk): GDS, SIGNOFF PASS at both levels at 8.000 ns (also with --release), 23 of 23 project steps, hand-off views
+     - +0.386 (partition), +0.054 (top)
+     - 0.00
+     - +0.098, +0.038 (fast)
+     - 0
+     - 0
+     - 286,093 (partition), 268,734 (top), final

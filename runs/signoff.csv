@@ -3,7 +3,7 @@ brechin_mqc,bench_pixel_rate,1
 brechin_mqc,cell_area_um2,268734
 brechin_mqc,core_area_um2,5.43613e+06
 brechin_mqc,die_area_um2,5.43631e+06
-brechin_mqc,excepted_endpoints,226
+brechin_mqc,excepted_endpoints,220
 brechin_mqc,exceptions,15
 brechin_mqc,hold_slack_ns,0.037675
 brechin_mqc,max_delays_ns,68

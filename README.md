@@ -6,20 +6,23 @@ palette index, and codes the mask of every non-background color with the MQ arit
 ITU-T T.88, Annex E. Eight coder engines in four copies of one hardened partition (`mqc_partition`)
 code all eight masks at one pixel per cycle. The top (`brechin_mqc`) holds the input stage, the
 line buffer and window broadcast, the chunk merger and output FIFO, and the register port. The
-design is implemented on IHP SG13G2 at 125 MHz (release 3.0) with 18 two-port 512x32 SRAMs. The
+design is implemented on IHP SG13G2 at 125 MHz (release 3.1) with 18 two-port 512x32 SRAMs. The
 withdrawn two-port 1024x32 appears in no view that the flow reads and in no hand-off view.
 
 ![routed top level](doc/images/brechin_mqc_routed.png)
 
-The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r22. The SRAM
-read-data capture registers are yellow and the SRAMs' own clock buffers magenta.
+The routed partition: doc/images/mqc_partition_routed.png. Both pictures are of run r23, and equal
+run r22's. The SRAM read-data capture registers are yellow and the SRAMs' own clock buffers magenta.
 
-Release 3.0 (125 MHz) is commit b03ab33, signed off in run r22, its release run from a fresh
+Release 3.1 (125 MHz) is commit d230292, signed off in run r23, its release run from a fresh
 clone with an empty build folder and signoff/pending empty. `signoff` gave SIGNOFF PASS at 8.000 ns
 for `mqc_partition` and for `brechin_mqc`, also with `--release` and with the goal of a period of
-at most 8.0 ns at both levels. All 21 steps of `make signoff` passed, and the hand-off views were
-written at 8.000 ns and read back (runs/r22_release.rst). Release 2.0 (commit ad29b0a, run r17)
-stays the 115 MHz release.
+at most 8.0 ns at both levels. All 23 steps of `make signoff` passed, and the hand-off views were
+written at 8.000 ns and read back (runs/r23_release.rst). Release 3.1 changes only the top's
+constraints: `scan_in[4]` and `scan_out[4]`, the ports of scan chain 4, which shifts the register
+port's flip-flops, are timed against `reg_clk` in both modes, so that their hold is checked, and
+`make port-domains` holds every top port to the clock of its paths. Release 3.0 (b03ab33, run r22)
+timed them against `clk`. Release 2.0 (commit ad29b0a, run r17) stays the 115 MHz release.
 
 Release 2.0's layouts, timed at 8.000 ns, missed by 0.364 ns in the partition's code cycle and by
 0.610 ns on the top's line-buffer SRAM read (runs/r18_budget.rst). Release 3.0 decodes the
@@ -30,33 +33,39 @@ budgets, pipeline and testbench are release 2.0's.
 
 ## Targets and results
 
-Figures come from run r22 (runs/index.rst and runs/r22_release.rst), whose layouts are those of
-commit b03ab33, unless the last column names another source.
+Figures come from run r23 (runs/index.rst and runs/r23_release.rst), whose layouts are those of
+commit d230292, unless the last column names another source. Run r23's recorded figures equal run
+r22's but for the top's excepted endpoints (226 to 220).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock | 125 MHz (8.000 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.386 ns (`g_engine[0].u_engine.bank1_word[29]` to `coder_a[3]`, the epoch check into the interval update); top +0.054 ns (`u_front.pixel_column[2]` to `u_flow_control.window_pixels[9]`); flat across both levels +0.054 ns (the top's path) | r22 |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.098 ns, top +0.038 ns, flat +0.032 ns (fast) | r22 |
-| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.401 ns (slow), hold +0.164 ns (fast); through the partitions' timing models: +2.361 and +0.152 ns | r22, `make flat-timing`, `make model-timing` |
-| port budgets | pixel input 3.5 ns, coded output 4.35 ns, register port 9 ns each way, partition ports 40% of the period | met in sign-off at both levels | r22 |
-| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r22, sign-off bench |
-| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r22, `make formal` |
-| partition outline and utilization | 2:1, 56% (56.0% to 56.9%) | 1,468.32 x 734.16 um, 56.4% | r22, `make utilization` |
-| die area | release 2.0's outlines | 1,077,982 um2, 5,436,312 um2 | r22 |
-| top channels | at most 25 um | 24 um (24.36 um south) | r22 floorplan |
-| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (629 and 415 ties) | r22, `make check-ties` |
-| partition diodes | a diode within 10 um of every top gate that a partition output drives | 167 gates, the farthest 9.6 um from its diode (run r21 had one at 13.5 um, which the ECO's legalization had moved after the rule's last pass; commit b03ab33 checks the rule after each legalization) | r22, `make check-diodes` |
-| partition cells | about 13,000 | 13,404 synthesized, 16,294 placed | r22, sign-off |
-| top cells | about 11,000 | 8,029 synthesized, 11,990 placed | r22, sign-off |
-| static IR drop | 3% per rail, 1.5% a level | partition 0.047%, top 0.186% on the workload | r22 |
-| power | | 92.95 mW on the workload at 125 MHz at the typical corner, each partition 19.60 mW | r22 |
-| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.347 ns (`func`, slow), 112.6 ps; partition 0.094 ns, 87.8 ps | r22 |
-| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 4 gate polygons over the rule at ratios up to 201.7, none above the 220 that may stand | r22, `make antenna-strict` |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r22 |
-| DRC, LVS | clean | 0 and clean at both levels | r22 |
-| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r22 |
+| core clock | 125 MHz (8.000 ns), slow corner, 260 ps setup uncertainty, 5% OCV | partition +0.386 ns (`g_engine[0].u_engine.bank1_word[29]` to `coder_a[3]`, the epoch check into the interval update); top +0.054 ns (`u_front.pixel_column[2]` to `u_flow_control.window_pixels[9]`); flat across both levels +0.054 ns (the top's path) | r23 |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.098 ns, top +0.038 ns, flat +0.032 ns (fast) | r23 |
+| paths across the partition boundary | flat timing across the hierarchy | flat: setup +2.401 ns (slow), hold +0.164 ns (fast); through the partitions' timing models: +2.361 and +0.152 ns | r23, `make flat-timing`, `make model-timing` |
+| port budgets | pixel input 3.5 ns, coded output 4.35 ns, register port 9 ns each way, partition ports 40% of the period | met in sign-off at both levels | r23 |
+| scan ports | every mode at the slow and fast corners, chain 4's ports on `reg_clk` | `shift`, fast: `scan_in[4]` hold +0.318 ns, `scan_out[4]` +20.393 ns; `make port-domains`: no path through a top port on another clock than its delay's | r23, sign-off's `sta.tsv` |
+| pixel rate | 1 pixel per cycle sustained | `FIGURE pixel_rate 1.000000` (0 bubbles) | r23, sign-off bench |
+| state loop | read, update and write-back within 5 cycles | 5 edges at most over 451,156 windows, on the RTL (`make state-loop`) and on both levels' signed-off netlists (`make state-loop-netlist`); proved for one engine by sby | r23, `make formal` |
+| partition outline and utilization | 2:1, 56% (56.0% to 56.9%) | 1,468.32 x 734.16 um, 56.4% | r23, `make utilization` |
+| die area | release 2.0's outlines | 1,077,982 um2, 5,436,312 um2 | r23 |
+| top channels | at most 25 um | 24 um (24.36 um south) | r23 floorplan |
+| tie cells | fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin | held on every tie net of both final layouts (629 and 415 ties) | r23, `make check-ties` |
+| partition diodes | a diode within 10 um of every top gate that a partition output drives | 167 gates, the farthest 9.6 um from its diode (run r21 had one at 13.5 um, which the ECO's legalization had moved after the rule's last pass; commit b03ab33 checks the rule after each legalization) | r23, `make check-diodes` |
+| partition cells | about 13,000 | 13,404 synthesized, 16,294 placed | r23, sign-off |
+| top cells | about 11,000 | 8,029 synthesized, 11,990 placed | r23, sign-off |
+| static IR drop | 3% per rail, 1.5% a level | partition 0.047%, top 0.186% on the workload | r23 |
+| power | | 92.95 mW on the workload at 125 MHz at the typical corner, each partition 19.60 mW | r23 |
+| port skew, clock slew | 0.5 ns (with macros), 150 ps | top 0.347 ns (`func`, slow), 112.6 ps; partition 0.094 ns, 87.8 ps | r23 |
+| antennas | ratio 200 | sign-off's check passes; strict check (diode counted on its own net): 4 gate polygons over the rule at ratios up to 201.7, none above the 220 that may stand | r23, `make antenna-strict` |
+| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 0 violations | r23 |
+| DRC, LVS | clean | 0 and clean at both levels | r23 |
+| sign-off | SIGNOFF PASS at both levels | `mqc_partition` PASS (29 checks, 30 with `--release`), `brechin_mqc` PASS (30 checks, 31 with `--release`) | r23 |
 
 ## Release 3.0 against release 2.0
+
+Release 3.1 has release 3.0's layouts. Run r23 recorded the same figures as run r22, drew the
+same pictures, and gave the same tables below in `make cell-counts`, `make hold-cells`,
+`make sram-crossings` and `make path-classes`.
 
 Counted by `signoff`, `make cell-counts`, `make hold-cells` and `make path-classes` on runs r17
 (release 2.0 at 8.695 ns; its path classes timed at 8.000 ns in run r18) and r22. Placed cells are
@@ -156,7 +165,10 @@ views of both levels with their manifest, release check and read-back; flat timi
 boundary comparison with the timing models; the scan shift simulation on both final netlists; the
 reset X-check; the TopMetal2 spacing check; cell counts with areas, the hold-cell, flow-buffer and
 path-class tables and the port-register clock report; the shared tie cells and their check; the
-partition-diode rule and its check; release 2.0's outlines; and the CI checks. The SDC sets no
+partition-diode rule and its check; the check that every top port is timed on the clock of its
+paths; release 2.0's outlines; and the CI checks. Sign-off passed release 3.0's constraints, in
+which chain 4's ports were timed against `clk`, since their paths then read as bounded crossings
+between the clocks; `make port-domains` holds every top port to the clock of its paths. The SDC sets no
 limit on clock-path slew, so no own slew script is needed beside sign-off's clock checks.
 
 The top's `func` constraints hold the partitions' `scan_out` pins at 0, because each partition
@@ -215,6 +227,7 @@ Open:
 | `make flat-timing`, `make scan-sim-partition`, `make scan-sim-top`, `make reset-xcheck`, `make tm2-spacing`, `make antenna-strict`, `make utilization` | the project's own checks |
 | `make check-diodes`, `make check-diodes-bad` | every top gate that a partition output drives has a diode within 10 um on the top's final layout, and the same check on a copy with one diode moved 100 um away, which must fail |
 | `make model-timing` | the top's signed-off netlist and parasitics timed with the partitions as their timing models, beside `make flat-timing`, for the boundary comparison |
+| `make port-domains`, `make port-domains-bad` | every timed path through a top port, in each mode on the final netlist, starts and ends on the clock that the port's delay counts from, and the same check on the shift constraints with chain 4's ports also timed against `clk`, which must fail |
 | `make check-ties`, `make check-ties-bad` | every tie net of both final layouts held to the shared-tie rule (fanout 8, 9.2 um per fF of pin capacitance, 100 um to a partition pin), and the same check on a copy of the placed partition that breaks it, which must fail |
 | `make path-classes` | the setup endpoints of each final layout within 1.5 ns, in `func` at the slow corner on sign-off's parasitics, by class of path, with the worst path of each class |
 | `make cell-counts`, `make hold-cells`, `make port-clock`, `make sram-crossings` | cell counts and areas by kind, hold cells by the path that they delay and flow buffers by the repair that inserted them, the clock at the top's port registers, and the nets with wires over each top SRAM by layer (`COUNT_BUILD` names another run's build folder for the counts, tables and crossings) |
@@ -231,6 +244,7 @@ flow platform in `$FLOW_HOME`, and the `signoff` command, which is the project's
 | 1.1 | 9d2ba28 | r11 | SIGNOFF PASS at both levels, also with `--release`; hand-off views; `make bench-seeds` 120 of 120 |
 | 2.0 | ad29b0a | r17 | the 115 MHz release: SIGNOFF PASS at both levels, also with `--release`; every project check passed (21 of 21 steps); hand-off views; smaller outlines (partition 3.1%, top 3.4%) |
 | 3.0 | b03ab33 | r22 | the 125 MHz release: SIGNOFF PASS at both levels, also with `--release` and the period goal of 8.0 ns; every project check passed (21 of 21 steps); hand-off views at 8.000 ns; release 2.0's outlines |
+| 3.1 | d230292 | r23 | release 3.0 with scan chain 4's ports timed against `reg_clk`: SIGNOFF PASS at both levels, also with `--release` and the period goal of 8.0 ns; every project check passed (23 of 23 steps, `make port-domains` among them); hand-off views at 8.000 ns with the new constraints |
 
 Each release run built its commit from a fresh clone with an empty build folder: `make signoff`,
 `make handoff`, `make handoff-readback` and `make release`, with signoff/pending empty. No hand-off
@@ -240,7 +254,9 @@ levels and stays buildable from commit ad29b0a at 115 MHz. Release 3.0 changes t
 engine's state selection, the SRAM clocks and capture-register placement, the tie and global-route
 scripts. Its runs r19 and r20 did not pass (runs/r19_release.rst, runs/r20_release.rst), and run
 r21 passed sign-off at both levels and every project check but the partition-diode rule, which
-commit b03ab33 fixed in the ECO. runs/signoff.csv holds run r22's `--record` figures.
+commit b03ab33 fixed in the ECO. Release 3.1 changes the top's constraints for chain 4's ports,
+the hand-off read-back's port groups, and adds `make port-domains`; its flow made release 3.0's
+layouts again. runs/signoff.csv holds run r23's `--record` figures.
 
 ## Documents
 
