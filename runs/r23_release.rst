@@ -21,13 +21,13 @@ The release driver (``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff
 ``make hold-cells``, ``make sram-crossings`` and ``make path-classes``) ran in a fresh clone of
 commit d230292 with build/ linked to an empty folder, in an environment holding only PATH, HOME (an
 empty folder), PDK_ROOT, FLOW_HOME and PYTHON_EXE, the partition at four threads and the top at
-eight, from 03:33 UTC, with signoff/pending empty. A first start at f624d71 (03:06) was stopped in
-the partition's detailed route and is not a result. This machine routed more slowly than the one of
-run r22: the partition's detailed route took 4,225 s (r22: 1,421 s) and the top's 3,104 s
-(1,145 s). The sign-off of each level with ``--release`` was therefore started beside the driver
+eight, from 03:33 to 08:01 UTC, with signoff/pending empty. It ran through at that one commit, and
+every step returned 0. A first start at f624d71 (03:06) was stopped in the partition's detailed
+route and is not a result. This machine routed more slowly than the one of run r22: the
+partition's detailed route took 4,225 s (r22: 1,421 s) and the top's 3,104 s (1,145 s). For an
+earlier result, the sign-off of each level with ``--release`` was also started beside the driver
 once that level's layout was final, with the command that ``make release`` runs and an output
-folder of its own (build/release_early), and so were the five report targets after it, which read
-only the final layouts and sign-off's outputs.
+folder of its own, and so were the five report targets. Both gave the driver's own results.
 
 Sign-off at 8.000 ns, with the goal of a period of at most 8.0 ns at both levels::
 
@@ -151,6 +151,9 @@ Release 3.1 against release 3.0 (run r22):
    * - detailed routing, partition and top
      - 1,421 and 1,145 s
      - 4,225 and 3,104 s
+   * - release driver
+     - 93 minutes
+     - 268 minutes
 
 ``make handoff`` and ``make handoff-readback`` passed. The hand-off's resolved constraints give both
 ports their delays from ``reg_clk`` against a ``reg_clk`` register pin, and the read-back reports them
