@@ -266,6 +266,7 @@ clean-partition:
 include mk/ci.mk
 include mk/bench.mk
 include mk/bench_seeds.mk
+include mk/bench_wrap.mk
 include mk/counts.mk
 include mk/handoff.mk
 include mk/formal_extra.mk

@@ -20,7 +20,7 @@ bench-partition:
 	$(SIGNOFF) run signoff/mqc_partition.toml --only lock,design --out $(BUILD)/ci/mqc_partition
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model formal bench-seeds-bad bench-seeds state-loop bench-top bench-partition ci-partition early-top
+CI_STEPS := model formal bench-seeds-bad bench-seeds bench-wrap-bad bench-wrap state-loop bench-top bench-partition ci-partition early-top
 
 # every step runs; the summary line counts them
 define run_steps
@@ -42,7 +42,7 @@ ci:
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the
 # project's own checks
-SIGNOFF_STEPS := bench-seeds-bad bench-seeds signoff-partition-beside-top signoff-top state-loop state-loop-netlist formal-scan-out-gate flat-timing model-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization check-ties check-ties-bad check-diodes check-diodes-bad port-domains port-domains-bad formal model
+SIGNOFF_STEPS := bench-seeds-bad bench-seeds bench-wrap-bad bench-wrap signoff-partition-beside-top signoff-top state-loop state-loop-netlist formal-scan-out-gate flat-timing model-timing scan-sim-partition scan-sim-top reset-xcheck tm2-spacing antenna-strict utilization check-ties check-ties-bad check-diodes check-diodes-bad port-domains port-domains-bad formal model
 
 # The partition's sign-off runs beside the top's flow, which needs only the partition's views.
 .PHONY: signoff signoff-partition-beside-top

@@ -86,6 +86,14 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port takes word addresses, so address bits 1:0 are ignored, and the only writable register (CONTROL) holds bits 1:0, so write data bits 31:2 are unused"
 
+# A state changed in an engine's region r, then left unused, must read as initial in its region
+# r + 512, where the 9-bit epoch comes round again. The main bench's regions repeat every 256, so
+# they rewrite such a word before it can alias.
+[[extra_bench]]
+top = "brechin_mqc_wrap_tb"
+files = ["tb/mqc_reference_pkg.sv", "tests/brechin_mqc_wrap_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # release 2.0's fixed outline, 3,008.64 x 1,806.90 um
 [[goal]]
 figure = "die_area_um2"

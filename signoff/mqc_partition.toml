@@ -50,6 +50,14 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the port belongs to the partition's test interface; the top re-times the partition's reset, so no cell inside reads test mode"
 
+# A state changed in an engine's region r, then left unused, must read as initial in its region
+# r + 512, where the 9-bit epoch comes round again. The main bench's regions repeat every 256, so
+# they rewrite such a word before it can alias.
+[[extra_bench]]
+top = "brechin_mqc_wrap_tb"
+files = ["rtl/sync_2ff.v", "rtl/reset_sync.v", "rtl/mqc_input_stage.v", "rtl/mqc_pixel_fifo.v", "rtl/mqc_serializer.v", "rtl/mqc_line_buffer.v", "rtl/mqc_window_former.v", "rtl/mqc_flow_control.v", "rtl/mqc_front.v", "rtl/mqc_output_fifo.v", "rtl/mqc_merger.v", "rtl/mqc_register_block.v", "rtl/mqc_register_port.v", "rtl/brechin_mqc.v", "tb/mqc_reference_pkg.sv", "tests/brechin_mqc_wrap_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # release 2.0's fixed outline, 1,468.32 x 734.16 um
 [[goal]]
 figure = "die_area_um2"
