@@ -789,6 +789,39 @@ time zero, which is why its gate simulation from random starts never showed this
 therefore runs both clocks for three periods with both resets released before the power-up reset,
 so that every synchronized reset falls, and keeps the design's assertions off until then.
 
+Epoch wrap
+~~~~~~~~~~
+
+The epoch test of the sign-off bench repeats its region contents every 256 regions, so a word that
+a region changes is written again 256 regions later and never waits long enough to alias. A second
+testbench, ``brechin_mqc_wrap_tb`` (``tests/brechin_mqc_wrap_tb.sv``), checks the wrap itself. For
+each of the eight engines it codes a source region at the engine's epoch ``s``, leaves every word
+that the source changed unused for the engine's next 511 regions, and then codes an exact copy of
+the source under another palette at epoch ``s + 512``. Every chunk is checked against the
+reference model, which codes each region from initial states, so a word taken as current in the
+copy changes its bytes. A source region has both addresses of its own pair stamped into it in both
+banks, and is accepted only when every stamped word ends changed and shows alone in the copy's
+bytes, and when each class of word (bank 0 and bank 1, even and odd address) has such a word. The
+filler regions are single background pixels, which use only context 0, in the palette sizes that
+bring each copy to its exact epoch. A ninth pair, for mask 1, has one-row fillers in which every
+pixel is the LPS of its context (contexts 0 to 3), so that port B of bank 0 carries a write-back in
+every cycle and at each region start. At seed 1 a run codes 1,089 regions in 24,799 cycles.
+
+The sign-off command runs it at both levels as an extra bench at seeds 1 and 2, where it counts
+for coverage and mutants but not at a release. ``make bench-wrap`` runs it on the RTL at the 12
+seeds and start values of ``make bench-seeds``. ``make bench-wrap-bad`` builds a copy of the engine
+in which bank 0's pending bits for the current region's pair are cleared whenever bank 0
+re-initializes any address or picks that pair, so that its odd address keeps an old epoch, and
+passes only when every run then fails on a copy's own verdict::
+
+   BENCH FAIL: mask 8: check region 568 at epoch 515 differs from its coding from initial states; region 3 at epoch 3 coded the same plane
+
+The bench does not cover back-pressure, register accesses or resets, and only mask 1 meets a busy
+port B. A copy of the engine that marks bank 1's odd address settled while its port B is busy
+passed it in a trial run outside the repository. The argument under State re-initialization (port
+B of bank 1 is free in the cycle after each region start) suggests that no port can show that copy,
+but this has not been proved.
+
 State loop
 ~~~~~~~~~~
 

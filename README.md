@@ -23,6 +23,8 @@ constraints: `scan_in[4]` and `scan_out[4]`, the ports of scan chain 4, which sh
 port's flip-flops, are timed against `reg_clk` in both modes, so that their hold is checked, and
 `make port-domains` holds every top port to the clock of its paths. Release 3.0 (b03ab33, run r22)
 timed them against `clk`. Release 2.0 (commit ad29b0a, run r17) stays the 115 MHz release.
+The commits after release 3.1 add a testbench of the epoch wrap and its checks, and leave the RTL,
+constraints and flow as they are, so release 3.1's layouts and figures stand.
 
 Release 2.0's layouts, timed at 8.000 ns, missed by 0.364 ns in the partition's code cycle and by
 0.610 ns on the top's line-buffer SRAM read (runs/r18_budget.rst). Release 3.0 decodes the
@@ -158,7 +160,7 @@ the top. The other causes were looked for on run r11's layouts and are unchanged
 Closed: the specification and interface document; the reference model with its decoder; the RTL
 of both levels (release 3.0's frozen at 80e4800); the self-checking testbench, release 1.1's and
 unchanged (ten runs, all passing at bench seeds 1 to 8 and from all ones and random start values;
-coverage 99.8% of lines and 99.4% of branches on the top, 99.5% and 99.2% on the partition; mutants caught 28 of 30 and 19 of 20 on the top, 29 of 30 and 19 of 20 on the partition); the state loop, measured by the project's own run on the RTL and
+coverage 99.8% of lines and 99.4% of branches on the top, 99.5% and 99.2% on the partition; mutants caught 28 of 30 and 19 of 20 on the top, 29 of 30 and 19 of 20 on the partition); the epoch-wrap testbench, which sign-off runs as an extra bench and which fails on an engine that leaves bank 0's odd address of the current pair with an old epoch (`make bench-wrap`, `make bench-wrap-bad`); the state loop, measured by the project's own run on the RTL and
 the signed-off netlists and seen to fail on a late write-back; the formal proofs; both levels from
 an empty folder to GDS with scan chains, clock trees, ECO and sign-off at 8.000 ns; the hand-off
 views of both levels with their manifest, release check and read-back; flat timing and the
@@ -193,12 +195,14 @@ change moved the partition's draw: `write_qe[1]` (27) is no longer drawn, the `f
 | partition: `last_served` without reset | caught by `+test=order` (sign-off: caught) |
 | partition: `~clearing` held at 0 in `free1` | proved that the term changes no re-initialization, with no window during the clear |
 | partition: `u_packer.sending` without reset (release 3.0's draw) | proved from any start state that no chunk word leaves the packer after a reset before the top grants one; the mutant fails that proof |
+| engine, not in sign-off's draw: `{2{reinit0}} \| reinit_choice0[1:0]` for `&` in `reinit_done`, which leaves bank 0's odd address of the current pair with an old epoch | caught at the top's ports by the epoch-wrap testbench in every run (`make bench-wrap-bad`); the sign-off bench's epoch test repeats its regions every 256, so each changed word is written again before the epoch comes round, and it passes |
 
 Open:
 
 | Item | State |
 | --- | --- |
 | proof assumptions | the partition port's flow control in the clear proof is modeled from the specification, not proved on the top's RTL; the chunk buffer proof assumes its capacity and pop rules; the write-back bound and re-initialization proofs declare the color `anyconst` on a wire, which read_slang ignores, so the color is free in every cycle there (a weaker assumption, so their passes stand) |
+| epoch-wrap testbench | no back-pressure, register access or reset; only mask 1 meets a busy port B of bank 0; a copy of the engine that marks bank 1's odd address settled while its port B is busy passed it in a trial run outside the repository, which the bank 1 argument of the specification's State re-initialization predicts, without a proof |
 | order test's release check | it proves that the region's chunks waited in their partitions only together with the testbench's own hold of `out_ready`; with no hold it would pass as well, and the alternation check would then see the chunks in the order they were made |
 | timing model margins | in run r22 the models read the boundary's setup 40 ps worse than flat timing (+2.361 against +2.401 ns) and its fast hold 12 ps worse (+0.152 against +0.164 ns), both on the safe side (`make model-timing`, `make flat-timing`); each view is written in a session of its own corner; the partition models' input checks are characterized at 0.3 ns of input slew against about 0.15 ns measured |
 | hold cells and flow buffers | scan-shift and port hold cells and the flow buffers: causes found and measured in trials, not changed (see Hold cells and flow buffers) |
@@ -212,12 +216,13 @@ Open:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the CI test command: model self-test, formal proofs, `make bench-seeds-bad` and `make bench-seeds`, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check (tie rule included), `make check-ties-bad` and early sign-off, and early sign-off of the top's synthesized netlist |
+| `make ci` | the CI test command: model self-test, formal proofs, `make bench-seeds-bad` and `make bench-seeds`, `make bench-wrap-bad` and `make bench-wrap`, the state-loop run, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design` on the partition, the partition flow through detailed placement with the floorplan check (tie rule included), `make check-ties-bad` and early sign-off, and early sign-off of the top's synthesized netlist |
 | `make signoff` | both levels to GDS with the ECO stage, `signoff run` at each level (the partition's beside the top's flow), then the project's own checks; each step's wall time is printed |
 | `make release` | `signoff run --release` at both levels |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels with their manifest and release check, and their read-back |
 | `make bench-seeds` | every test of the sign-off bench on the RTL at bench seeds 1 to 8, from all ones and from random start values at three seeds (120 runs) |
 | `make bench-seeds-bad` | the same check on a copy of the bench with the order test's release 1.0 precondition, which must fail |
+| `make bench-wrap`, `make bench-wrap-bad` | the epoch-wrap testbench (`tests/brechin_mqc_wrap_tb.sv`) on the RTL at bench seeds 1 to 8, from all ones and from random start values at three seeds (12 runs), and on a copy of the engine that leaves bank 0's odd address of the current pair unsettled, on which every run must fail |
 | `make model` | reference model self-test |
 | `make formal` | the engine's write-back bound, the re-initialization proof, and the proofs for the mutant survivors (input stage, chunk buffer lane, `write_qe[1]`, SRAM read enable, `free1`, the packer's `sending` reset) with the engine's stream rules that the chunk buffer proof assumes; every proof has a bad input that must fail |
 | `make formal-scan-out-gate` | with `scan_en` at 0 every partition `scan_out` is 0, on the signed-off partition netlist |
