@@ -524,8 +524,8 @@ State re-initialization
 
 An entry whose epoch differs from the current region's reads as the initial state (index 0, MPS
 0, Qe 0x5601), so no region has to clear 1,024 words before it starts. Each engine counts the
-regions that it codes in a 9-bit epoch ``E``. Regions whose palette leaves the engine unused do not
-advance its epoch and leave its words alone.
+regions that it codes in a 9-bit epoch ``E``, which is 1 in its first region after reset. Regions
+whose palette leaves the engine unused do not advance its epoch and leave its words alone.
 
 At the first window of a region, addresses ``2 (E mod 256)`` and ``2 (E mod 256) + 1`` of each bank
 become due. A due address is settled by whichever comes first:
@@ -817,10 +817,12 @@ passes only when every run then fails on a copy's own verdict::
    BENCH FAIL: mask 8: check region 568 at epoch 515 differs from its coding from initial states; region 3 at epoch 3 coded the same plane
 
 The bench does not cover back-pressure, register accesses or resets, and only mask 1 meets a busy
-port B. A copy of the engine that marks bank 1's odd address settled while its port B is busy
-passed it in a trial run outside the repository. The argument under State re-initialization (port
-B of bank 1 is free in the cycle after each region start) suggests that no port can show that copy,
-but this has not been proved.
+port B. The copy's own pair is the source's, so the copy's due re-initialization may write those
+words before the copy uses them, and a missed re-initialization in region ``s + 256`` then does not
+show on them. The other changed words do not depend on that order. A copy of the engine that marks
+bank 1's odd address settled while its port B is busy passed it in a trial run outside the
+repository. The argument under State re-initialization (port B of bank 1 is free in the cycle after
+each region start) suggests that no port can show that copy, but this has not been proved.
 
 State loop
 ~~~~~~~~~~
