@@ -319,3 +319,13 @@ files it used.
      - 0
      - 0
      - 286,093 (partition), 268,734 (top), final
+   * - :doc:`r24_signoff`
+     - 0c5f723
+     - both
+     - sign-off run with the epoch-wrap testbench as an extra bench: GDS, SIGNOFF PASS at both levels at 8.000 ns (also with --release), 25 of 25 project steps, hand-off views; release 3.1's layouts again
+     - +0.386 (partition), +0.054 (top)
+     - 0.00
+     - +0.098, +0.038 (fast)
+     - 0
+     - 0
+     - 286,093 (partition), 268,734 (top), final

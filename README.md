@@ -24,7 +24,10 @@ port's flip-flops, are timed against `reg_clk` in both modes, so that their hold
 `make port-domains` holds every top port to the clock of its paths. Release 3.0 (b03ab33, run r22)
 timed them against `clk`. Release 2.0 (commit ad29b0a, run r17) stays the 115 MHz release.
 The commits after release 3.1 add a testbench of the epoch wrap and its checks, and leave the RTL,
-constraints and flow as they are, so release 3.1's layouts and figures stand.
+constraints and flow as they are. Run r24, the release driver of 0c5f723 from a fresh clone, gave
+SIGNOFF PASS at both levels with that bench in coverage and mutants, also with `--release`, passed
+all 25 steps of `make signoff`, and built release 3.1's layouts and figures again
+(runs/r24_signoff.rst).
 
 Release 2.0's layouts, timed at 8.000 ns, missed by 0.364 ns in the partition's code cycle and by
 0.610 ns on the top's line-buffer SRAM read (runs/r18_budget.rst). Release 3.0 decodes the
